@@ -45,8 +45,10 @@ puts "cts: [llength $macro_clocks] SRAM clock pins taken off the tree"
 # can stop on ODB-0445 after a tree that has one. Dummy loads are left out,
 # because with two corners loaded the builder finds no master for its chosen
 # dummy cell (CTS-0118).
-clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer \
-  -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffer \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # Hang each SRAM clock pin on the nearest leaf of its own clock
 # Leaves are the nets of the tree that drive register clock pins. The tree is
@@ -120,6 +122,8 @@ estimate_parasitics -placement
 report_clock_tree cts slow clock_tree.rpt
 report_clock_skew > clock_skew.rpt
 report_clock_latency > clock_latency.rpt
+report_clock_path_depth slow clock_path.rpt
+write_db tree.odb
 
 # Repair setup and hold at both corners
 repair_design

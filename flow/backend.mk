@@ -7,7 +7,7 @@ FINAL_DIR := $(FLOW_BUILD)/final
 VIEWS_DIR := $(FINAL_DIR)/views
 TIMING_CORNERS := slow fast
 
-.PHONY: cts route final views
+.PHONY: cts grt route final views
 
 # Clock tree
 $(FLOW_BUILD)/cts/inputs.sha: $(FLOW_BUILD)/place/$(DESIGN).odb $(FLOW_SDC) flow/50_cts.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
@@ -18,12 +18,21 @@ $(FLOW_BUILD)/cts/$(DESIGN).odb: $(FLOW_BUILD)/cts/inputs.sha
 
 cts: $(FLOW_BUILD)/cts/$(DESIGN).odb
 
-# Routing
-$(FLOW_BUILD)/route/inputs.sha: $(FLOW_BUILD)/cts/$(DESIGN).odb $(FLOW_SDC) flow/60_route.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
+# Global routing and the repair on its parasitics
+$(FLOW_BUILD)/grt/inputs.sha: $(FLOW_BUILD)/cts/$(DESIGN).odb $(FLOW_SDC) flow/60_global_route.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
+	$(call write_stamp,$(FLOW_HOME))
+
+$(FLOW_BUILD)/grt/$(DESIGN).odb: $(FLOW_BUILD)/grt/inputs.sha
+	$(call run_stage,grt,60_global_route.tcl)
+
+grt: $(FLOW_BUILD)/grt/$(DESIGN).odb
+
+# Detailed routing and fill
+$(FLOW_BUILD)/route/inputs.sha: $(FLOW_BUILD)/grt/$(DESIGN).odb flow/65_detail_route.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
 	$(call write_stamp,$(FLOW_HOME))
 
 $(FLOW_BUILD)/route/$(DESIGN).odb: $(FLOW_BUILD)/route/inputs.sha
-	$(call run_stage,route,60_route.tcl)
+	$(call run_stage,route,65_detail_route.tcl)
 
 route: $(FLOW_BUILD)/route/$(DESIGN).odb
 

@@ -1,10 +1,16 @@
 # Rugao-DEMOD back-end settings
 
 # Clock tree
-# Clock buffers are LVT, the first Vt of the flow, and the tree is estimated
-# on M5, where it is routed, rather than the platform's 51 ohm/um average.
-set cts_buffer BUFx12f_ASAP7_75t_L
+# The tree is estimated on M5, where it is routed, rather than the
+# platform's 51 ohm/um average. Its buffers are SLVT: with LVT buffers the
+# first tree on the full netlist (R07) reached 407.6 ps of clk_core
+# insertion against 350. The root buffer is the largest of the kit.
+set cts_buffer BUFx12f_ASAP7_75t_SL
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_wire_layer M5
+# Sinks a leaf buffer drives, and the widest leaf cluster in um
+set cts_cluster_size 30
+set cts_cluster_diameter 60
 # Insertion delay limits from the clk_core port and the skew limit, in ps
 set cts_limits {clk_core 350 clk_half 420 clk_qtr 420}
 set cts_skew_limit 80

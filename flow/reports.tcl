@@ -6,6 +6,7 @@
 # divided clocks are measured against the skew limit both alone and together
 # with clk_core; the second figure spans every flop of both clocks, so it
 # bounds the skew between flops that exchange data.
+set ::latest_clock_pin {}
 proc report_clock_tree {stage corner file_name} {
   # Search the arrivals, which the timer does only when asked for a slack
   sta::worst_slack_cmd max
@@ -20,6 +21,9 @@ proc report_clock_tree {stage corner file_name} {
       if {$scene ne $corner} continue
       set time [expr {[sta::time_sta_ui [$path arrival]] - [sta::time_sta_ui [[sta::find_clock $clock] time rise]]}]
       dict lappend latencies $clock $time
+      if {![dict exists $::latest_clock_pin $clock] || $time > [lindex [dict get $::latest_clock_pin $clock] 1]} {
+        dict set ::latest_clock_pin $clock [list [$pin instance] $time]
+      }
     }
     $paths finish
   }
@@ -87,4 +91,37 @@ proc report_clock_pairs {stage file_name} {
   }
   close $report
   file delete pair_endpoints.rpt
+}
+
+# Report the clock path of the latest register of each clock
+# Stage by stage from the clk_core port, so that the share of the wire, the
+# root gates and each level of the tree can be read. It needs the latest
+# registers that report_clock_tree found.
+proc report_clock_path_depth {corner file_name} {
+  set report [open $file_name w]
+  close $report
+  dict for {clock entry} $::latest_clock_pin {
+    lassign $entry inst time
+    set name [get_full_name $inst]
+    set report [open $file_name a]
+    puts $report [format "%s: latest register %s, insertion %.1f ps" $clock $name $time]
+    close $report
+    report_checks -path_delay max -corner $corner -to [get_cells $name] -format full_clock_expanded \
+      -fields {fanout cap slew} >> $file_name
+  }
+}
+
+# Count the markers of a router report
+proc count_markers {file_name} {
+  set markers 0
+  if {[file exists $file_name]} {
+    set report [open $file_name]
+    foreach line [split [read $report] \n] {
+      if {[string match "violation type*" $line]} {
+        incr markers
+      }
+    }
+    close $report
+  }
+  return $markers
 }
