@@ -5,7 +5,11 @@ source $::env(PROJECT_DIR)/flow/backend_settings.tcl
 set_thread_count $thread_count
 
 read_db ../place/rugao_demod.odb
-set timing_corners {slow fast}
+# The slow corner only: with both corners in one session a divided clock gets
+# the slow latency up to its gate at the fast corner too, which showed a
+# -143.7 ps hold miss at the rate buffer's read address that is -36.0 ps with
+# the fast corner alone (R08). Hold is repaired in a session of its own.
+set timing_corners {slow}
 source $::env(PROJECT_DIR)/flow/corners.tcl
 source $::env(PROJECT_DIR)/flow/reports.tcl
 read_sdc $::env(FLOW_SDC)
@@ -18,6 +22,62 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $cts_wire_layer
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set_dont_use $dont_use_cells
+
+# Put the clock root at the clk_core pin
+# The plan puts the clock mux and both divider gates just inside the south
+# edge at the clock pins, but the placer leaves them where their nets pull
+# them. On the first SLVT tree (R08) the port and the mux, an LVT AO21x2
+# driving the trunk to the tree's centre, took 115 ps of the 368 ps. Here the
+# mux and the gates move to the pin and the mux becomes SLVT; once the tree
+# is built, an SLVT BUFx16f beside the mux drives the trunk (inserted before
+# the tree, it hid the registers from the tree builder, R08).
+set clock_pin [lindex [[$block findBTerm clk_core] getBPins] 0]
+set pin_box [$clock_pin getBBox]
+set core_box [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root_y [expr {[$core_box yMin] + round(0.54 * $dbu)}]
+set gate_names {u_clkrst/u_icg_half/u_cell u_clkrst/u_icg_qtr/u_cell}
+set mux_cells {}
+foreach inst [$block getInsts] {
+  if {[string match "u_clkrst/u_clkmux/*" [$inst getName]]} {
+    lappend mux_cells $inst
+  }
+}
+set gate_cells {}
+foreach name $gate_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "cts: divider gate $name not found"
+  }
+  lappend gate_cells $inst
+}
+set mux_output ""
+foreach inst $mux_cells {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getInst] getName] in $gate_names} {
+        set mux_output $iterm
+      }
+    }
+  }
+}
+if {$mux_output eq ""} {
+  error "cts: no clock mux cell drives the divider gates"
+}
+set mux_driver [$mux_output getInst]
+set slvt_master [string map {_75t_L _75t_SL _75t_R _75t_SL} [[$mux_driver getMaster] getName]]
+replace_cell [$mux_driver getName] $slvt_master
+set offset 0
+foreach inst [concat $mux_cells $gate_cells] {
+  $inst setLocation [expr {$pin_x + $offset}] $root_y
+  $inst setPlacementStatus PLACED
+  incr offset [expr {round(0.648 * $dbu)}]
+}
+detailed_placement
+puts [format "cts: clock mux %s (%s) and divider gates placed at the clk_core pin, x %.2f um" \
+  [$mux_driver getName] $slvt_master [expr {double($pin_x) / $dbu}]]
 
 # Take the SRAM clock pins off the clock nets
 # The tree builder would give the macros a tree of their own and clock them
@@ -105,6 +165,15 @@ foreach entry $macro_clocks {
     [$nearest getName] [expr {double($best) / [$block getDbUnitsPerMicron]}]]
 }
 
+# Drive the trunk from beside the mux
+lassign [$mux_output getAvgXY] found mux_x mux_y
+set trunk_net [$mux_output getNet]
+set trunk_loads [llength [$trunk_net getITerms]]
+insert_buffer -buffer_cell $cts_root_buffer -net [$trunk_net getName] \
+  -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu + 0.27}]] \
+  -buffer_name clk_root_drive -net_name clk_root_trunk
+puts "cts: clk_root_drive drives the trunk net [$trunk_net getName] ([expr {$trunk_loads - 1}] loads) from beside the mux"
+
 # Legalize the clock buffers
 estimate_parasitics -placement
 detailed_placement
@@ -116,19 +185,15 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # Report the tree before repair
-# Only the slow corner is reported: with both corners loaded, a divided clock
-# gets the slow latency up to its gate at the fast corner too. The timing
-# models are written one corner a session and report both.
 report_clock_tree cts slow clock_tree.rpt
 report_clock_skew > clock_skew.rpt
 report_clock_latency > clock_latency.rpt
 report_clock_path_depth slow clock_path.rpt
 write_db tree.odb
 
-# Repair setup and hold at both corners
+# Repair slew, capacitance and setup at the slow corner
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 improve_placement
 check_placement -verbose
@@ -141,7 +206,6 @@ report_checks -path_delay min -group_path_count 3 > hold_paths.rpt
 report_tns
 report_wns
 report_worst_slack -max
-report_worst_slack -min
 report_design_area
 
 write_db rugao_demod.odb

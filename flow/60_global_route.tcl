@@ -4,8 +4,10 @@ source $::env(PROJECT_DIR)/flow/settings.tcl
 source $::env(PROJECT_DIR)/flow/backend_settings.tcl
 set_thread_count $thread_count
 
-read_db ../cts/rugao_demod.odb
-set timing_corners {slow fast}
+read_db ../hold/rugao_demod.odb
+# The slow corner only; hold was repaired at the fast corner in a session of
+# its own, and is judged again on the routed database.
+set timing_corners {slow}
 source $::env(PROJECT_DIR)/flow/corners.tcl
 source $::env(PROJECT_DIR)/flow/reports.tcl
 set ::clock_tree_built 1
@@ -31,7 +33,6 @@ puts "route: [count_markers congestion.rpt] congested gcells after global route 
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $cts_hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file congestion_repair.rpt

@@ -7,7 +7,7 @@ FINAL_DIR := $(FLOW_BUILD)/final
 VIEWS_DIR := $(FINAL_DIR)/views
 TIMING_CORNERS := slow fast
 
-.PHONY: cts grt route final views
+.PHONY: cts hold grt route final views
 
 # Clock tree
 $(FLOW_BUILD)/cts/inputs.sha: $(FLOW_BUILD)/place/$(DESIGN).odb $(FLOW_SDC) flow/50_cts.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
@@ -18,8 +18,17 @@ $(FLOW_BUILD)/cts/$(DESIGN).odb: $(FLOW_BUILD)/cts/inputs.sha
 
 cts: $(FLOW_BUILD)/cts/$(DESIGN).odb
 
+# Hold repair at the fast corner
+$(FLOW_BUILD)/hold/inputs.sha: $(FLOW_BUILD)/cts/$(DESIGN).odb $(FLOW_SDC) flow/55_hold.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
+	$(call write_stamp,$(FLOW_HOME))
+
+$(FLOW_BUILD)/hold/$(DESIGN).odb: $(FLOW_BUILD)/hold/inputs.sha
+	$(call run_stage,hold,55_hold.tcl)
+
+hold: $(FLOW_BUILD)/hold/$(DESIGN).odb
+
 # Global routing and the repair on its parasitics
-$(FLOW_BUILD)/grt/inputs.sha: $(FLOW_BUILD)/cts/$(DESIGN).odb $(FLOW_SDC) flow/60_global_route.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
+$(FLOW_BUILD)/grt/inputs.sha: $(FLOW_BUILD)/hold/$(DESIGN).odb $(FLOW_SDC) flow/60_global_route.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
 	$(call write_stamp,$(FLOW_HOME))
 
 $(FLOW_BUILD)/grt/$(DESIGN).odb: $(FLOW_BUILD)/grt/inputs.sha

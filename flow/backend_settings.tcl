@@ -18,6 +18,8 @@ set cts_skew_limit 80
 # about 50 ps of hold at every corner, which the macro timing views carry.
 set cts_hold_margin 10
 set cts_setup_margin 0
+# Hold buffers may add at most this share of the instances
+set hold_max_buffer_percent 20
 
 # Routing
 set route_signal_layers M2-M7
