@@ -13,6 +13,7 @@ set timing_corners {slow}
 source $::env(PROJECT_DIR)/flow/corners.tcl
 source $::env(PROJECT_DIR)/flow/reports.tcl
 read_sdc $::env(FLOW_SDC)
+read_sdc $::env(PROJECT_DIR)/flow/constraints/rugao_demod_flow.sdc
 set block [ord::get_db_block]
 
 # Set wire parasitics, layers and cells
@@ -182,6 +183,7 @@ detailed_placement
 # The port delays now count from the mean clock arrival at the registers.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+read_sdc $::env(PROJECT_DIR)/flow/constraints/rugao_demod_flow.sdc
 estimate_parasitics -placement
 
 # Report the tree before repair

@@ -12,6 +12,7 @@ source $::env(PROJECT_DIR)/flow/corners.tcl
 source $::env(PROJECT_DIR)/flow/reports.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+read_sdc $::env(PROJECT_DIR)/flow/constraints/rugao_demod_flow.sdc
 set block [ord::get_db_block]
 
 

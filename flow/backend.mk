@@ -2,6 +2,8 @@
 # Included by the Makefile, whose write_stamp and run_stage macros it uses.
 
 BACKEND_TCL := flow/backend_settings.tcl flow/corners.tcl flow/reports.tcl
+# Constraints that only the repair stages after the tree add
+REPAIR_SDC := flow/constraints/rugao_demod_flow.sdc
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 FINAL_DIR := $(FLOW_BUILD)/final
 VIEWS_DIR := $(FINAL_DIR)/views
@@ -10,7 +12,7 @@ TIMING_CORNERS := slow fast
 .PHONY: cts hold grt route final views
 
 # Clock tree
-$(FLOW_BUILD)/cts/inputs.sha: $(FLOW_BUILD)/place/$(DESIGN).odb $(FLOW_SDC) flow/50_cts.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
+$(FLOW_BUILD)/cts/inputs.sha: $(FLOW_BUILD)/place/$(DESIGN).odb $(FLOW_SDC) $(REPAIR_SDC) flow/50_cts.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
 	$(call write_stamp,$(FLOW_HOME))
 
 $(FLOW_BUILD)/cts/$(DESIGN).odb: $(FLOW_BUILD)/cts/inputs.sha
@@ -19,7 +21,7 @@ $(FLOW_BUILD)/cts/$(DESIGN).odb: $(FLOW_BUILD)/cts/inputs.sha
 cts: $(FLOW_BUILD)/cts/$(DESIGN).odb
 
 # Hold repair at the fast corner
-$(FLOW_BUILD)/hold/inputs.sha: $(FLOW_BUILD)/cts/$(DESIGN).odb $(FLOW_SDC) flow/55_hold.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
+$(FLOW_BUILD)/hold/inputs.sha: $(FLOW_BUILD)/cts/$(DESIGN).odb $(FLOW_SDC) $(REPAIR_SDC) flow/55_hold.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
 	$(call write_stamp,$(FLOW_HOME))
 
 $(FLOW_BUILD)/hold/$(DESIGN).odb: $(FLOW_BUILD)/hold/inputs.sha
@@ -28,7 +30,7 @@ $(FLOW_BUILD)/hold/$(DESIGN).odb: $(FLOW_BUILD)/hold/inputs.sha
 hold: $(FLOW_BUILD)/hold/$(DESIGN).odb
 
 # Global routing and the repair on its parasitics
-$(FLOW_BUILD)/grt/inputs.sha: $(FLOW_BUILD)/hold/$(DESIGN).odb $(FLOW_SDC) flow/60_global_route.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
+$(FLOW_BUILD)/grt/inputs.sha: $(FLOW_BUILD)/hold/$(DESIGN).odb $(FLOW_SDC) $(REPAIR_SDC) flow/60_global_route.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
 	$(call write_stamp,$(FLOW_HOME))
 
 $(FLOW_BUILD)/grt/$(DESIGN).odb: $(FLOW_BUILD)/grt/inputs.sha

@@ -8,7 +8,11 @@ CHECK_BUILD ?= build/checks
 CHECK_SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(DESIGN).v
 CHECK_SCAN_DB := $(FLOW_BUILD)/scan/$(DESIGN).odb
 CHECK_PLACED_DB := $(FLOW_BUILD)/place/$(DESIGN).odb
-CLOCK_TREE_DB ?= $(FLOW_BUILD)/cts/$(DESIGN).odb
+# The final database, its netlist and its extracted parasitics
+CHECK_FINAL_DB := $(FLOW_BUILD)/final/$(DESIGN).odb
+CHECK_FINAL_NETLIST := $(FLOW_BUILD)/final/views/$(DESIGN).v
+CLOCK_TREE_DB ?= $(CHECK_FINAL_DB)
+CLOCK_TREE_SPEF ?= $(FLOW_BUILD)/final/views/$(DESIGN).spef
 CHECK_ENV := FLOW_HOME=$(FLOW_HOME)
 
 .PHONY: checks checks-faults check-cells check-cells-fault check-clock-tree check-clock-tree-fault \
@@ -26,9 +30,11 @@ define expect_failure
 	@echo "$(1): failed as it must"
 endef
 
-# SLVT share, outline and utilization after scan replacement
+# SLVT share, outline and utilization after scan replacement, then the SLVT
+# share and outline of the final database, whose utilization is reported only
 check-cells:
 	$(CHECK_ENV) CELLS_DB=$(CHECK_SCAN_DB) $(OPENROAD) -no_init -exit scripts/check_cells.tcl
+	$(CHECK_ENV) CELLS_DB=$(CHECK_FINAL_DB) CELLS_UTILIZATION=0 $(OPENROAD) -no_init -exit scripts/check_cells.tcl
 
 check-cells-fault:
 	@mkdir -p $(CHECK_BUILD)/cells_fault
@@ -37,13 +43,15 @@ check-cells-fault:
 	$(call expect_failure,$@,$(CHECK_BUILD)/cells_fault/check.log,\
 	  $(CHECK_ENV) CELLS_DB=$(CHECK_BUILD)/cells_fault/$(DESIGN).odb $(OPENROAD) -no_init -exit scripts/check_cells.tcl)
 
-# Insertion delay and skew on the database after the clock tree
+# Insertion delay and skew on the final database with its extracted parasitics
 check-clock-tree:
-	$(CHECK_ENV) CLOCK_TREE_DB=$(CLOCK_TREE_DB) $(OPENROAD) -no_init -exit -threads 4 scripts/check_clock_tree.tcl
+	$(CHECK_ENV) CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) \
+	  $(OPENROAD) -no_init -exit -threads 4 scripts/check_clock_tree.tcl
 
 check-clock-tree-fault:
 	$(call expect_failure,$@,$(CHECK_BUILD)/clock_tree_fault/check.log,\
-	  $(CHECK_ENV) CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_SKEW_LIMIT=5 $(OPENROAD) -no_init -exit -threads 4 scripts/check_clock_tree.tcl)
+	  $(CHECK_ENV) CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) CLOCK_TREE_SKEW_LIMIT=5 \
+	  $(OPENROAD) -no_init -exit -threads 4 scripts/check_clock_tree.tcl)
 
 # Pilot loop latency in RTL simulation
 check-pilot-loop:
@@ -53,18 +61,18 @@ check-pilot-loop-fault:
 	$(call expect_failure,$@,$(CHECK_BUILD)/pilot_loop_fault/check.log,\
 	  BUILD_DIR=$(CHECK_BUILD)/pilot_loop_fault tests/pilot_loop/run.sh +limit_qtr=9)
 
-# Known control outputs after reset, synthesized netlist
+# Known control outputs after reset, final netlist
 check-xprop:
-	$(CHECK_ENV) tests/xprop/run.sh $(CHECK_SYNTH_NETLIST)
+	$(CHECK_ENV) tests/xprop/run.sh $(CHECK_FINAL_NETLIST)
 
 check-xprop-fault:
 	$(call expect_failure,$@,$(CHECK_BUILD)/xprop_fault/check.log,\
-	  $(CHECK_ENV) BUILD_DIR=$(CHECK_BUILD)/xprop_fault tests/xprop/run.sh $(CHECK_SYNTH_NETLIST) --unknown mac_qual_valid)
+	  $(CHECK_ENV) BUILD_DIR=$(CHECK_BUILD)/xprop_fault tests/xprop/run.sh $(CHECK_FINAL_NETLIST) --unknown mac_qual_valid)
 
-# Scan shift through every chain of the placed database
+# Scan shift through every chain of the final database
 check-scan:
-	$(CHECK_ENV) tests/scan/run.sh $(CHECK_PLACED_DB)
+	$(CHECK_ENV) tests/scan/run.sh $(CHECK_FINAL_DB)
 
 check-scan-fault:
 	$(call expect_failure,$@,$(CHECK_BUILD)/scan_fault/check.log,\
-	  $(CHECK_ENV) BUILD_DIR=$(CHECK_BUILD)/scan_fault tests/scan/run.sh $(CHECK_PLACED_DB) --break 5)
+	  $(CHECK_ENV) BUILD_DIR=$(CHECK_BUILD)/scan_fault tests/scan/run.sh $(CHECK_FINAL_DB) --break 5)

@@ -63,6 +63,25 @@ are not measured before the clock tree and routing.
      - not run
      - not run
      - as R06
+   * - R08c
+     - as R06
+     - clock tree and hold repair (one corner a session)
+     - -7.6 (flow view, propagated clocks)
+     - -160.9
+     - +7.2 ps worst at FF, 4,074 buffers
+     - not run
+     - not run
+     - 23,846 incl. macros
 
-R01 (model accuracy) and R05 (mutant survivors) are not flow runs. R07's tree figures
-are in its record.
+   * - R09
+     - as R06
+     - global route (stopped in its repair)
+     - -233.5 (flow view, scan_en pins)
+     - -510,550
+     - as R08c
+     - 0
+     - not run
+     - as R08c
+
+R01 (model accuracy) and R05 (mutant survivors) are not flow runs. R07's and R08's tree figures
+are in their records; R08a and R08b are clock-tree variants that R08c replaced.

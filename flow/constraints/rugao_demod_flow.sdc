@@ -1,0 +1,13 @@
+# Rugao-DEMOD constraints added by the repair stages after the clock tree
+#
+# Read after flow/constraints/rugao_demod.sdc by the clock tree, hold and global
+# route stages only; sign-off and the hand-off views never read it.
+#
+# The flow's own view leaves scan_en free with no outside delay, timed on the
+# functional clocks. scan_en changes only between shift and capture, when
+# scan_clk runs at 10 ns, and sign-off holds it at 0 in func mode. Its buffer
+# tree to 17,045 flops needs more than one core period on global-route
+# parasitics (-233.5 ps, R09), so these stages give it four periods of the
+# capturing clock and move its hold check back to the launching edge.
+set_multicycle_path 4 -setup -from [get_ports scan_en]
+set_multicycle_path 3 -hold -from [get_ports scan_en]
