@@ -5,7 +5,9 @@ source $::env(PROJECT_DIR)/flow/backend_settings.tcl
 set_thread_count $thread_count
 
 read_db ../route/rugao_demod.odb
-set timing_corners {slow fast}
+# The slow corner only; the views stage times each corner in a session of
+# its own and gives the fast corner's hold.
+set timing_corners {slow}
 source $::env(PROJECT_DIR)/flow/corners.tcl
 source $::env(PROJECT_DIR)/flow/reports.tcl
 set ::clock_tree_built 1
@@ -34,7 +36,7 @@ write_verilog -remove_cells $physical_only views/rugao_demod.v
 write_abstract_lef -bloat_occupied_layers views/rugao_demod.lef
 
 # Extract with the platform's rules
-# ASAP7 has one set of rules, so both corners read the same SPEF.
+# ASAP7 has one set of rules, so every corner reads the same SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef views/rugao_demod.spef
@@ -46,8 +48,8 @@ foreach corner $timing_corners {
 write_sdc -no_timestamp views/rugao_demod.sdc
 
 # Report the tree and timing on extracted parasitics
-# The fast corner's tree is reported by the timing model sessions, which
-# load one corner each.
+# The fast corner's tree and hold are reported by the timing model sessions,
+# which load one corner each.
 report_clock_tree final slow clock_tree.rpt
 report_clock_pairs final timing.rpt
 report_checks -path_delay max -group_path_count 3 > paths.rpt

@@ -41,3 +41,10 @@ Fix: the clock tree, hold and global route stages read
 periods of the capturing clock and moves its hold check to the launching edge. Sign-off
 and the hand-off views do not read it. The placement stage keeps the one-period budget,
 which it met (R06).
+
+The first version of that file counted the hold multicycle on the launching clock. On the
+next clock tree (``make cts`` on the 144,154-cell netlist) the slow corner's report then
+gave clk_core to clk_qtr hold at -8,354.8 ps and clk_core to clk_half at -2,597.1 ps,
+all on scan-enable paths: the setup check had moved four clk_qtr periods out and the hold
+check only three clk_core periods back. Both commands now count periods of the capturing
+clock (``-end``), and the hold stage was stopped before it repaired those paths.

@@ -8,6 +8,8 @@
 # scan_clk runs at 10 ns, and sign-off holds it at 0 in func mode. Its buffer
 # tree to 17,045 flops needs more than one core period on global-route
 # parasitics (-233.5 ps, R09), so these stages give it four periods of the
-# capturing clock and move its hold check back to the launching edge.
-set_multicycle_path 4 -setup -from [get_ports scan_en]
-set_multicycle_path 3 -hold -from [get_ports scan_en]
+# capturing clock and move its hold check back to the launching edge. Both
+# count periods of the capturing clock (-end): counted on clk_core, the hold
+# check of a clk_qtr flop fell 12 ns after launch (-8,354.8 ps, R09).
+set_multicycle_path 4 -setup -end -from [get_ports scan_en]
+set_multicycle_path 3 -hold -end -from [get_ports scan_en]
