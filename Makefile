@@ -23,7 +23,7 @@ FLOW_SDC := flow/constraints/$(DESIGN).sdc
 RTL_FILES ?= $(sort $(wildcard design.json rtl/*.sv rtl/*.v rtl/*.svh rtl/macros/*.v rtl/macros/*.sv))
 COMMON_TCL := flow/settings.tcl flow/tech.tcl flow/pins.tcl
 
-.PHONY: all flow synth floorplan pdn scan place image ci clean-flow timing-func signoff FORCE
+.PHONY: all flow synth floorplan pdn scan place image image-routed ci clean-flow timing-func signoff FORCE
 all: flow
 flow: place
 
@@ -122,6 +122,13 @@ runs/placed.png: $(FLOW_BUILD)/place/$(DESIGN).png
 
 image: runs/placed.png
 
+# Picture of the routed design
+runs/routed.png: $(FLOW_BUILD)/final/$(DESIGN).odb flow/image_routed.py
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -rd def_file=$(FLOW_BUILD)/final/$(DESIGN).def \
+	  -rd png_file=$@ -rd image_width=900 -r flow/image_routed.py
+
+image-routed: runs/routed.png
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 
@@ -133,6 +140,6 @@ timing-func: $(FLOW_BUILD)/place/$(DESIGN).odb
 
 # Whole sign-off: every stage to GDS and the views, the sign-off command, then the
 # project's own checks
-signoff: final views
+signoff: final views runs/routed.png
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES)
 	$(MAKE) checks

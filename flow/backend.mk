@@ -9,7 +9,7 @@ FINAL_DIR := $(FLOW_BUILD)/final
 VIEWS_DIR := $(FINAL_DIR)/views
 TIMING_CORNERS := slow fast
 
-.PHONY: cts hold grt route final views
+.PHONY: cts hold grt route eco final views
 
 # Clock tree
 $(FLOW_BUILD)/cts/inputs.sha: $(FLOW_BUILD)/place/$(DESIGN).odb $(FLOW_SDC) $(REPAIR_SDC) flow/50_cts.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
@@ -47,8 +47,29 @@ $(FLOW_BUILD)/route/$(DESIGN).odb: $(FLOW_BUILD)/route/inputs.sha
 
 route: $(FLOW_BUILD)/route/$(DESIGN).odb
 
+# Timing ECO on the routed database: hold at FF, then setup at SS, each in a
+# session of its own on extracted parasitics
+$(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/route/$(DESIGN).odb $(FLOW_SDC) $(REPAIR_SDC) flow/80_eco.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
+	$(call write_stamp,$(FLOW_HOME))
+
+$(FLOW_BUILD)/eco/$(DESIGN).odb: $(FLOW_BUILD)/eco/inputs.sha
+	@echo "running eco ($(NUM_CORES) threads)"
+	@mkdir -p $(@D)
+	cd $(@D) && FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(CURDIR) FLOW_SDC=$(abspath $(FLOW_SDC)) NUM_CORES=$(NUM_CORES) \
+	  ECO_KIND=hold ECO_DB_IN=../route/$(DESIGN).odb ECO_DB_OUT=hold.odb \
+	  /usr/bin/time -f 'eco hold: %e s, %M kB' $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+	  -log eco_hold.log $(CURDIR)/flow/80_eco.tcl 2>&1 | grep -E '^(Error|\[ERROR|eco)' || test $${PIPESTATUS[0]} -eq 0
+	cd $(@D) && FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(CURDIR) FLOW_SDC=$(abspath $(FLOW_SDC)) NUM_CORES=$(NUM_CORES) \
+	  ECO_KIND=setup ECO_DB_IN=hold.odb ECO_DB_OUT=$(DESIGN).odb \
+	  /usr/bin/time -f 'eco setup: %e s, %M kB' $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+	  -log eco_setup.log $(CURDIR)/flow/80_eco.tcl 2>&1 | grep -E '^(Error|\[ERROR|eco)' || test $${PIPESTATUS[0]} -eq 0
+	@if grep -E '^\[WARNING STA-(0349|0363|0366|0471)\]' $(@D)/eco_hold.log $(@D)/eco_setup.log; then \
+	  echo "eco: a constraint matches nothing"; exit 1; fi
+
+eco: $(FLOW_BUILD)/eco/$(DESIGN).odb
+
 # Final database, netlist, abstract, parasitics and constraints
-$(FINAL_DIR)/inputs.sha: $(FLOW_BUILD)/route/$(DESIGN).odb $(FLOW_SDC) flow/70_finish.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
+$(FINAL_DIR)/inputs.sha: $(FLOW_BUILD)/eco/$(DESIGN).odb $(FLOW_SDC) flow/70_finish.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
 	$(call write_stamp,$(FLOW_HOME))
 
 $(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DIR)/inputs.sha
