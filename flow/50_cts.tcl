@@ -142,6 +142,7 @@ proc clock_leaves {block root_name} {
   return $leaves
 }
 
+set macro_leaf_pins {}
 foreach entry $macro_clocks {
   lassign $entry iterm root_name
   set leaves [clock_leaves $block $root_name]
@@ -164,7 +165,21 @@ foreach entry $macro_clocks {
   $iterm connect $nearest
   puts [format "cts: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [$nearest getName] [expr {double($best) / [$block getDbUnitsPerMicron]}]]
+  lappend macro_leaf_pins $iterm
 }
+
+# Give each SRAM clock pin a buffer of its own beside it
+# Hung on a leaf directly, a macro pin up to 48 um from the leaf's buffer gave
+# its leaf clock-pin slews up to 127 ps at TT (R10), over the 60 ps limit.
+foreach iterm $macro_leaf_pins {
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  lassign [$iterm getAvgXY] found x y
+  set buffer_name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} $pin_name _]"
+  insert_buffer -buffer_cell $cts_buffer -load_pins [get_pins $pin_name] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name $buffer_name -net_name ${buffer_name}_net
+}
+puts "cts: [llength $macro_leaf_pins] SRAM clock pins each driven by a buffer of their own"
 
 # Drive the trunk from beside the mux
 lassign [$mux_output getAvgXY] found mux_x mux_y

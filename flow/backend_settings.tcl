@@ -8,9 +8,11 @@
 set cts_buffer BUFx12f_ASAP7_75t_SL
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_wire_layer M5
-# Sinks a leaf buffer drives, and the widest leaf cluster in um
+# Sinks a leaf buffer drives, and the widest leaf cluster in um. Clusters
+# 60 um wide left 18 clock pins of one leaf at 75 ps of slew at TT (R10),
+# over the 60 ps limit; 40 um gave 40 ps at worst and less skew.
 set cts_cluster_size 30
-set cts_cluster_diameter 60
+set cts_cluster_diameter 40
 # Insertion delay limits from the clk_core port and the skew limit, in ps
 set cts_limits {clk_core 350 clk_half 420 clk_qtr 420}
 set cts_skew_limit 80
