@@ -34,6 +34,23 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_clock_pairs eco_$kind timing_before_$kind.rpt
 
+# Stop here when nothing fails at this corner
+# The setup round also mends slew, capacitance and fanout: on the first
+# routed database the scan enable's last buffers and one data net were over
+# the slew limit at SS on extracted parasitics (R11).
+set worst [sta::time_sta_ui [sta::worst_slack_cmd [dict get {hold min setup max} $kind]]]
+puts [format "eco: worst %s slack %.1f ps before the round" $kind $worst]
+set electrical 0
+if {$kind eq "setup"} {
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  puts "eco: $electrical slew, capacitance and fanout violations before the round"
+}
+if {$worst >= 0 && $electrical == 0} {
+  puts "eco: no $kind miss, the database passes unchanged"
+  write_db $::env(ECO_DB_OUT)
+  exit
+}
+
 # Note every instance before the repair
 set before {}
 foreach inst [$block getInsts] {
@@ -45,6 +62,7 @@ global_route -start_incremental
 if {$kind eq "hold"} {
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_max_buffer_percent
 } else {
+  repair_design
   repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -skip_buffer_removal
 }
 
@@ -86,7 +104,9 @@ dict for {name net} $nets {
   }
 }
 puts "eco: [dict size $nets] nets routed again"
-global_route -end_incremental -congestion_report_file congestion_eco_$kind.rpt
+# Existing routes fill some gcells, so the few nets left may pass through
+# congested ones; the detailed router finds room for them.
+global_route -end_incremental -allow_congestion -congestion_report_file congestion_eco_$kind.rpt
 detailed_route -output_drc route_drc_$kind.rpt -verbose 1
 puts "eco: [count_markers route_drc_$kind.rpt] router markers left (route_drc_$kind.rpt)"
 

@@ -83,5 +83,15 @@ are not measured before the clock tree and routing.
      - not run
      - as R08c
 
+   * - R11
+     - 144,154 cells, rate-buffer ports held in reset
+     - detailed route, fill; final stage by hand
+     - +7.5 (func mode, extracted, SS)
+     - 0
+     - -30.0 ps at FF, 185 endpoints (before the ECO)
+     - 0
+     - 0 router markers
+     - 23,863 incl. macros
+
 R01 (model accuracy) and R05 (mutant survivors) are not flow runs. R07's and R08's tree figures
 are in their records; R08a and R08b are clock-tree variants that R08c replaced.
