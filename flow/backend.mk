@@ -48,7 +48,9 @@ $(FLOW_BUILD)/route/$(DESIGN).odb: $(FLOW_BUILD)/route/inputs.sha
 route: $(FLOW_BUILD)/route/$(DESIGN).odb
 
 # Timing ECO on the routed database: hold at FF, then setup at SS, each in a
-# session of its own on extracted parasitics
+# session of its own on extracted parasitics. It is not part of the chain to
+# the final database: its first run stopped in detailed routing, whose guides
+# left 19,869 pins unvisited after the incremental global route (R12).
 $(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/route/$(DESIGN).odb $(FLOW_SDC) $(REPAIR_SDC) flow/80_eco.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
 	$(call write_stamp,$(FLOW_HOME))
 
@@ -69,7 +71,7 @@ $(FLOW_BUILD)/eco/$(DESIGN).odb: $(FLOW_BUILD)/eco/inputs.sha
 eco: $(FLOW_BUILD)/eco/$(DESIGN).odb
 
 # Final database, netlist, abstract, parasitics and constraints
-$(FINAL_DIR)/inputs.sha: $(FLOW_BUILD)/eco/$(DESIGN).odb $(FLOW_SDC) flow/70_finish.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
+$(FINAL_DIR)/inputs.sha: $(FLOW_BUILD)/route/$(DESIGN).odb $(FLOW_SDC) flow/70_finish.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
 	$(call write_stamp,$(FLOW_HOME))
 
 $(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DIR)/inputs.sha

@@ -5,10 +5,14 @@ design = "design.json"
 # A flat block of about 140,000 cells and nine SRAMs takes longer than a small one
 patience = 3
 
+# The final folder; -D final=FOLDER judges another build of the same netlist
+[vars]
+final = "build/flow/final"
+
 [files]
 synth = "build/flow/synth/rugao_demod.v"
-odb = "build/flow/final/rugao_demod.odb"
-gds = "build/flow/final/rugao_demod.gds"
+odb = "$final/rugao_demod.odb"
+gds = "$final/rugao_demod.gds"
 
 # Modes
 # One SDC serves both modes and picks its clocks and case analysis by SIGNOFF_MODE.
