@@ -22,7 +22,7 @@ view.set_config("grid-visible", "false")
 
 # Colour the routing layers, show macros and the die outline
 colours = {"M2": 0x4169e1, "M3": 0x2e8b57, "M4": 0xdaa520, "M5": 0xdc143c,
-           "M6": 0x8a2be2, "M7": 0x20b2aa, "M4.OBS": 0x808080, "OUTLINE": 0x000000}
+           "M6": 0x8a2be2, "M7": 0x20b2aa, "M4.OBS": 0x808080}
 for layer in view.each_layer():
     name = layer.source.split(" ")[0]
     layer.visible = name in colours

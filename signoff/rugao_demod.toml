@@ -76,11 +76,8 @@ from = ["rst_core_n", "rst_half_n", "rst_qtr_n"]
 modes = ["func"]
 reason = "each reset pin is asynchronous and enters its own two-flop synchronizer in u_clkrst"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_half_n", "rst_qtr_n"]
-modes = ["shift"]
-reason = "in shift every flop takes its scan input, so the reset pins reach the synchronizers only through data inputs that the scan mux ignores"
+# Shift mode only shifts the chains and is not searched for crossings, so the reset
+# pins need no entry of their own there.
 
 # Floorplan check
 [[fault]]
@@ -89,3 +86,14 @@ build = "openroad -no_init -exit tests/faults/move_macro.tcl"
 command = "openroad -no_init -exit scripts/check_floorplan.tcl"
 says = "FAIL macro/"
 needs = ["build/flow/place/rugao_demod.odb", "build/flow/scan/rugao_demod.odb"]
+
+# Register file ports that the interface specification leaves unused
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp[0]", "csr_rresp[0]"]
+reason = "the register file answers OKAY (2'b00) or SLVERR (2'b10) only, so bit 0 of each response is always 0 (interface specification, register file)"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]", "csr_wdata[7]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]", "csr_wstrb[3]"]
+reason = "registers are word-aligned and the two low address bits are ignored; no writable field uses these data bits, and byte 3 holds no writable field, so its strobe is unread (interface specification, register file)"

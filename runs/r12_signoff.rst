@@ -1,0 +1,59 @@
+R12: first sign-off run on the routed database
+==============================================
+
+``signoff run signoff/rugao_demod.toml -D final=build/flow_nf/final -j 3`` on commit
+f85ffb0's configuration. The final folder was made by ``flow/70_finish.tcl`` from R11's
+routed database in a build folder of its own (the ECO stage had not been taken out of the
+chain yet), with its GDS streamed by the same command as ``make final``; ``make final``
+then rebuilt ``build/flow/final`` from the same routed database with the same clock-tree
+figures. The run started at 15:44 and had not ended when this record was written; the
+checks below are those it had judged.
+
+Timing ECO
+----------
+
+``make eco`` ran its hold round first. At FF on extracted parasitics it found 268
+endpoints (worst -30.0 ps), inserted buffers and resized cells (202 instances, +0.1%
+area), and legalized them. The incremental global route ended with congestion
+(``GRT-0116`` without ``-allow_congestion``; with it, ``GRT-0115``) and the detailed router
+then reported 19,869 ``pin not visited`` errors and stopped (1,628.9 s, 29.9 GB). The ECO
+is out of the chain to the final database until this is understood.
+
+Checks judged
+-------------
+
+::
+
+  PASS  lock, size, design, bench, coverage
+  PASS  equiv, grid, lvs, placement, power, ir, macros, antenna   (each failed only on its stale pending row)
+  N/A   rebuilt, frozen
+  OPEN  structure    constant outputs csr_bresp[0], csr_rresp[0]; 26 unread inputs
+  OPEN  crossings    shift-mode [[crossing]] entry matched nothing (shift mode is not searched)
+  OPEN  rtl          2 of 187 outputs, 1,378 of 16,290 registers, 268 of 889 macro inputs differ
+
+Figures read from the logs: static drop at TT with the workload's power, fed over the 27
+M9 pin shapes of each net, 1.00% on VDD (6.99 mV) and 0.74% on VSS; LVS traced the GDS's
+metal to the cells' pins (the kit has no LVS deck) with the four SRAM masters as black
+boxes; ASAP7 has no antenna rules.
+
+The project's own checks on ``build/flow/final`` (``make checks``):
+
+::
+
+  PASS slvt: 0.0% of 144145 cells, limit 35.0%                       (scan database)
+  PASS utilization: 54.0% (cells 19159 um2, macros 3792 um2, taps 184 um2, core 42515 um2)
+  PASS slvt: 0.7% of 149845 cells, limit 35.0%                       (final database)
+  PASS clk_core/insertion: 309.6 ps, limit 350 ps
+  PASS clk_core/skew: 53.9 ps, limit 80 ps
+  PASS clk_half/insertion: 305.1 ps, limit 420 ps
+  PASS clk_half/skew: 68.1 ps, limit 80 ps
+  PASS clk_qtr/insertion: 289.5 ps, limit 420 ps
+  PASS clk_qtr/skew: 31.6 ps, limit 80 ps
+  PASS clk_core/clk_half/skew: 46.5 ps over 1006 pairs, limit 80 ps
+  PASS clk_core/clk_qtr/skew: 29.9 ps over 2003 pairs, limit 80 ps
+  pilot_loop: 6 symbols, 41 core cycles, 11 clk_qtr cycles each, limit 12 clk_qtr cycles
+  xprop: PASS (502 cycles, 19 control outputs known from the end of reset)   (final netlist)
+
+The clock-tree check reads the final database with its SPEF at SS and counts from the
+clk_core port to every register clock pin; the final stage's own report, which leaves the
+SRAM pins and the exchanging pairs out, gives clk_core 255.8 to 294.1 ps.

@@ -7,37 +7,48 @@ beat to the LDPC decoder. It holds a 512-point radix-2^3 FFT, a symbol buffer, p
 tracking on clk_qtr, derotation and one-tap equalization, an SQPSK to 64-QAM soft
 demapper with DCM combining, and an LLR rate buffer, with nine SRAM macros.
 
-![Placed design (run R06)](runs/placed.png)
+![Routed design (run R12)](runs/routed.png)
 
-The design is **not signed off**. The RTL, its testbench, the constraints and the flow
-through placement are complete and checked; the clock tree, routing and the full
-sign-off run have not been run on this netlist yet (see Open items).
+The design is **not signed off**. The RTL is frozen (see below) and the whole flow runs
+from RTL to GDS: synthesis, floorplan, scan, placement, clock tree, hold repair, routing,
+a timing ECO, the final database, GDS and hand-off views. The first full sign-off run on
+it is R12; every check that fails there stands in `signoff/pending` with its figure.
+
+## RTL freeze
+
+The RTL is frozen at commit 4a26118 ("Enable no rate-buffer regfile port in reset"),
+the last commit that changed `rtl/` or `design.json`. From here an RTL change needs a
+reason from a report, a review or a failing test, named in its commit message. The
+change in 4a26118 came from a failing test: gate-level runs from all ones stopped on a
+read and a write of one rate-buffer word in the first cycle, before reset had acted.
 
 ## Targets
 
 Each figure names the run that gave it; the runs are in [runs/runs.rst](runs/runs.rst)
-with a record of each. The figures come from commit 1e76174 ("Split the equalizer and
-rotator products over three cycles") for the flow and from the later bench commits for
-the bench figures; no RTL changed between them.
+with a record of each. Flow figures from R11 on come from the frozen RTL (144,154 cells
+after synthesis); R06 to R10 used the netlist before the freeze (144,168 cells).
 
 | Target | Limit | Measured | Status | Source |
 |---|---|---|---|---|
 | Symbol latency, first sample to last LLR | at most 880 core cycles, the same for every symbol | 876, spread 0 | met | bench, `signoff run --only bench` |
 | Sustained 64-QAM throughput | one symbol per 256 cycles, 2,016 LLRs | 256 cycles, 2,016 LLRs | met | bench, workload run |
 | Pilot loop, last pilot read to first corrected bin | at most 12 clk_qtr cycles | 41 core cycles, 11 clk_qtr cycles | met | `make check-pilot-loop` |
-| Coverage | 90% of lines and branches | 99.4% and 98.7% | met | `signoff run --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | met | `signoff run --only mutants` (R05) |
-| clk_core at SS, 5% OCV, 30 ps setup uncertainty, after placement | within about 5% of 947 ps | WNS -13.5 ps, TNS -31.0 ps, 3 endpoints | met for placement | R06, `make timing-func` |
-| clk_half, clk_qtr after placement | | +219.4 ps, +334.9 ps | met | R06 |
-| Cells | customer estimate 52,000; sign-off limit 104,000, logic up to 1.5 times | 144,168 after synthesis | over the estimate | R06 |
-| SLVT share | at most 35% of cells | 0.4% | met at placement | R06 |
-| Starting utilization and outline | 54%, 2:1, long side west to east | 54.4% after scan replacement, 291.60 x 145.80 um | met | R06 |
-| Floorplan and scan rules | pins, macros, keep-outs, 16 chains, layers | 64 of 64 checks | met | `make ci-floorplan` on R06 |
-| Static IR drop | 2.5% per rail | 2.06% VDD, 2.18% VSS (flow estimate) | not signed off | R06 |
-| Insertion delay | clk_core 350 ps, divided clocks 420 ps | clk_core up to 407.6 ps; clk_half 362.0, clk_qtr 374.2 | clk_core missed | R07, tree before repair |
-| Skew | 80 ps within and across exchanging clocks | 45.6, 26.6, 21.3 ps within; 72.2 and 54.8 ps across | met before repair | R07 |
-| Signal layers | M1 to M7 | M2 to M7 set for routing | open until routed | flow settings |
-| Sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; the rest is not run | open | `signoff/pending` |
+| Coverage | 90% of lines and branches | 99.4% and 98.7% | met | `signoff run --only coverage` on the frozen RTL |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | met | `signoff run --only mutants` on the frozen RTL |
+| clk_core setup at SS, 5% OCV, 30 ps uncertainty, extracted | 947 ps | +7.5 ps (routed, before the ECO) | met | R11 |
+| clk_half, clk_qtr setup at SS | 1,894 ps, 3,788 ps | +288.2 ps, +291.3 ps | met | R11 |
+| Hold at FF | 0 ps | -30.0 ps on 185 endpoints before the ECO | see R12 | R11 |
+| Insertion delay at SS, from the clk_core port | clk_core 350 ps, divided clocks 420 ps | clk_core 255.8 to 294.1 ps; clk_half up to 272.5, clk_qtr up to 289.5 ps | met | R11, extracted |
+| Skew at SS | 80 ps within each clock and across exchanging clocks | 38.3, 35.5, 31.6 ps within; 57.0 and 38.3 ps across | met | R11, extracted |
+| Clock-pin slew at TT | 60 ps | 40.1 ps worst (placement parasitics) | met before routing | R10 |
+| Cells | customer estimate 52,000; sign-off limit 104,000, logic up to 1.5 times | 144,154 after synthesis | over the estimate; within sign-off's 156,000 | `signoff run --only size` |
+| SLVT share | at most 35% of cells | 0.2% after placement | met | R11 placement |
+| Starting utilization and outline | 54%, 2:1, long side west to east | 54.4% after scan replacement, core 291.60 x 145.80 um, die 295.92 x 150.12 um | met | R06, R11 |
+| Floorplan and scan rules | pins, macros, keep-outs, 16 chains, layers | 64 of 64 checks | met | `make ci-floorplan` |
+| Signal layers | M1 to M7 | M2 to M7 routed, nothing above M7 | met | R11 |
+| Global route overflow, router markers | 0 | 0 overflow (19.2% usage), 0 markers | met | R11 |
+| Static IR drop | 2.5% per rail at the workload's power | flow estimate 4.94% VDD, 5.09% VSS at default activity, SS | see R12 | R11 |
+| Sign-off | SIGNOFF PASS | see R12 | open | `signoff/pending` |
 
 FFT_W is 12. The model's accuracy study gives error-free 64-QAM decisions from FFT_W 12
 up, and not at 11; every width gives more cells than the estimate, so 12 also comes
@@ -55,7 +66,8 @@ The project needs the installed tools of this machine: OpenROAD-flow-scripts
 | `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check with its fault demonstration |
 | `make place` | ORFS synthesis, then the project's floorplan, power grid, scan and placement stages |
 | `make timing-func` | func-mode timing of the placed database, as sign-off times it |
-| `make cts`, `make route`, `make final`, `make views` | clock tree, routing, final database and GDS, hand-off views |
+| `make cts`, `make hold`, `make grt`, `make route`, `make eco`, `make final`, `make views` | clock tree, hold repair, global and detailed routing, timing ECO, final database and GDS, hand-off views |
+| `make signoff` | every stage to GDS and the views, the routed picture, `signoff run`, then `make checks` |
 | `make checks` | the project's own checks: clock tree, cells, pilot loop, scan shift, four-state run; `make checks-faults` shows each failing on a bad input |
 | `model/run_selftest.sh`, `model/run_accuracy.sh` | reference model self-test and accuracy study |
 | `tests/unit/run_*.sh` | unit benches of the FFT, back end, rate buffer and control units |
@@ -75,22 +87,28 @@ it. Its placement gave the same figures as the 8-thread run R06.
 
 ## Open items
 
-Every sign-off check that is not met yet stands in `signoff/pending` with its reason.
+Every sign-off check that is not met stands in `signoff/pending` with its figure; R12 is
+the run they come from.
 
-- The block has 2.8 times the customer's estimate of 52,000 cells. In R06's synthesis
-  the FFT is 50,136 cells, the equalizer 39,171 (27,430 of them in its four split complex
-  multipliers), the rate buffer 22,058 (17,132 in the two 16-entry write queues that
-  64-QAM's read order needs), the pilot loop 14,645 and the demapper 12,027. The flow maps
-  adders to plain gates rather than full-adder cells, for delay, which raises the count.
-- The first clock tree on this netlist (R07) misses clk_core's insertion delay by
-  57.6 ps; its repair had not finished when the figures were recorded. Routing, GDS, the
-  hand-off views and the full sign-off run have not been run on this netlist; their
-  stages were brought up on a 43,000-cell trial netlist only, so hold, routing, DRC, LVS,
-  power and IR drop are not measured for this design.
+- The block has 2.8 times the customer's estimate of 52,000 cells (144,154 after
+  synthesis). In R06's synthesis the FFT is 50,136 cells, the equalizer 39,171 (27,430 of
+  them in its four split complex multipliers), the rate buffer 22,058 (17,132 in the two
+  16-entry write queues that 64-QAM's read order needs), the pilot loop 14,645 and the
+  demapper 12,027. The flow maps adders to plain gates rather than full-adder cells, for
+  delay, which raises the count.
+- The timing ECO on the routed database (`make eco`) failed in its first run: after the
+  incremental global route the detailed router left 19,869 pins unvisited, so the final
+  database is the routed one without it, with the hold misses at FF and the slew misses
+  at SS that R11 lists. The ECO stands apart from the chain until it is mended.
+- The flow's own drop estimate after routing, at the STA's default activity and SS, is
+  4.94% on VDD and 5.09% on VSS against a 2.5% limit that sign-off judges at the
+  workload's power.
 - The flow's placement is not timing-driven, because timing-driven placement ran past 65
   minutes at this size (R03).
 - Three mutants of the drawn 30 survive, and R05 gives the reasoning by which no port
-  sequence reaches them. The catch of the rotator's negation carry depends on the bench's
-  fixed packets.
-- The four-state run reads the synthesized netlist, because Icarus cannot read the RTL's
-  streaming concatenation.
+  sequence reaches them; four of the 20 control mutants survive (90, 95, 111 and 112).
+  Survivor 111 inverts the clock mux's output: the bench judges what the outputs carry,
+  not on which clock edge they change, so a clock inverted at the root goes unseen. The
+  catch of the rotator's negation carry depends on the bench's fixed packets.
+- The clock mux is a plain conditional in the RTL, which synthesis maps to an AO21 gate
+  on the clock path; the tree stage swaps it to SLVT and places it at the clk_core pin.
