@@ -25,7 +25,10 @@ Checks judged
 ::
 
   PASS  lock, size, design, bench, coverage
-  PASS  equiv, grid, lvs, placement, power, ir, macros, antenna   (each failed only on its stale pending row)
+  PASS  equiv, grid, lvs, placement, power, ir, macros, antenna,
+        corners, parasitics, gatesim                               (each failed only on its stale pending row)
+  OPEN  slack        setup met everywhere; hold -8.9 ps worst, 1 to 4 endpoints per view
+  OPEN  electrical   85 / 77 / 106 pins over 320 ps slew at SS / TT / FF; 8 scan ports unbuffered
   N/A   rebuilt, frozen
   OPEN  structure    constant outputs csr_bresp[0], csr_rresp[0]; 26 unread inputs
   OPEN  crossings    shift-mode [[crossing]] entry matched nothing (shift mode is not searched)
