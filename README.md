@@ -35,9 +35,10 @@ after synthesis); R06 to R10 used the netlist before the freeze (144,168 cells).
 | Pilot loop, last pilot read to first corrected bin | at most 12 clk_qtr cycles | 41 core cycles, 11 clk_qtr cycles | met | `make check-pilot-loop` |
 | Coverage | 90% of lines and branches | 99.4% and 98.7% | met | `signoff run --only coverage` on the frozen RTL |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | met | `signoff run --only mutants` on the frozen RTL |
-| clk_core setup at SS, 5% OCV, 30 ps uncertainty, extracted | 947 ps | +7.5 ps (routed, before the ECO) | met | R11 |
+| Setup, both modes, SS / TT / FF, 5% OCV, 30 ps uncertainty, extracted | 0 ps slack | met everywhere; func clk_core +7.5 ps at SS | met | R12 sign-off |
 | clk_half, clk_qtr setup at SS | 1,894 ps, 3,788 ps | +288.2 ps, +291.3 ps | met | R11 |
-| Hold at FF | 0 ps | -30.0 ps on 185 endpoints before the ECO | see R12 | R11 |
+| Hold, both modes, SS / TT / FF | 0 ps slack | worst -8.9 ps (shift, SS); 1 to 4 of 34,729 endpoints per mode and corner | missed | R12 sign-off |
+| Slew | 320 ps (Liberty) | 85 / 77 / 106 pins over at SS / TT / FF, worst 621 ps | missed | R12 sign-off |
 | Insertion delay at SS, from the clk_core port | clk_core 350 ps, divided clocks 420 ps | clk_core 255.8 to 294.1 ps; clk_half up to 272.5, clk_qtr up to 289.5 ps | met | R11, extracted |
 | Skew at SS | 80 ps within each clock and across exchanging clocks | 38.3, 35.5, 31.6 ps within; 57.0 and 38.3 ps across | met | R11, extracted |
 | Clock-pin slew at TT | 60 ps | 40.1 ps worst (placement parasitics) | met before routing | R10 |
@@ -47,8 +48,8 @@ after synthesis); R06 to R10 used the netlist before the freeze (144,168 cells).
 | Floorplan and scan rules | pins, macros, keep-outs, 16 chains, layers | 64 of 64 checks | met | `make ci-floorplan` |
 | Signal layers | M1 to M7 | M2 to M7 routed, nothing above M7 | met | R11 |
 | Global route overflow, router markers | 0 | 0 overflow (19.2% usage), 0 markers | met | R11 |
-| Static IR drop | 2.5% per rail at the workload's power | flow estimate 4.94% VDD, 5.09% VSS at default activity, SS | see R12 | R11 |
-| Sign-off | SIGNOFF PASS | see R12 | open | `signoff/pending` |
+| Static IR drop | 2.5% per rail at the workload's power | 1.00% VDD, 0.74% VSS at TT | met | R12 sign-off |
+| Sign-off | SIGNOFF PASS | R12: lock, size, design, bench, coverage, gatesim, equiv, grid, LVS, placement, power, IR, macros, antenna, corners, parasitics pass; slack, electrical, structure, crossings, rtl open; the rest had not reported when recorded | open | `signoff/pending`, R12 |
 
 FFT_W is 12. The model's accuracy study gives error-free 64-QAM decisions from FFT_W 12
 up, and not at 11; every width gives more cells than the estimate, so 12 also comes
