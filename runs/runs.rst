@@ -93,5 +93,15 @@ are not measured before the clock tree and routing.
      - 0 router markers
      - 23,863 incl. macros
 
+   * - R12
+     - as R11
+     - final database, GDS, sign-off run (partial)
+     - +7.5 (func, SS, sign-off)
+     - 0
+     - -8.9 ps worst, 1 to 4 endpoints per mode and corner
+     - 0
+     - LVS traced clean; DRC not reported yet
+     - as R11
+
 R01 (model accuracy) and R05 (mutant survivors) are not flow runs. R07's and R08's tree figures
 are in their records; R08a and R08b are clock-tree variants that R08c replaced.
