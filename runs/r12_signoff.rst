@@ -56,6 +56,9 @@ The project's own checks on ``build/flow/final`` (``make checks``):
   PASS clk_core/clk_qtr/skew: 29.9 ps over 2003 pairs, limit 80 ps
   pilot_loop: 6 symbols, 41 core cycles, 11 clk_qtr cycles each, limit 12 clk_qtr cycles
   xprop: PASS (502 cycles, 19 control outputs known from the end of reset)   (final netlist)
+  scan: 17045 of 17045 scan flops on the chains
+  scan: chain 15: 1055 flops,     inverting, 1094 bits out, 0 wrong
+  scan: PASS (16 chains, every bit out)                                      (final database)
 
 The clock-tree check reads the final database with its SPEF at SS and counts from the
 clk_core port to every register clock pin; the final stage's own report, which leaves the
