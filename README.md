@@ -45,6 +45,7 @@ after synthesis); R06 to R10 used the netlist before the freeze (144,168 cells).
 | Cells | customer estimate 52,000; sign-off limit 104,000, logic up to 1.5 times | 144,154 after synthesis | over the estimate; within sign-off's 156,000 | `signoff run --only size` |
 | SLVT share | at most 35% of cells | 0.2% after placement | met | R11 placement |
 | Starting utilization and outline | 54%, 2:1, long side west to east | 54.4% after scan replacement, core 291.60 x 145.80 um, die 295.92 x 150.12 um | met | R06, R11 |
+| Scan shift on the final database; four-state run on the final netlist | every chain shifts; no control output unknown after reset | 16 chains, 17,045 flops, 0 wrong bits; 19 control outputs known | met | `make checks`, R12 |
 | Floorplan and scan rules | pins, macros, keep-outs, 16 chains, layers | 64 of 64 checks | met | `make ci-floorplan` |
 | Signal layers | M1 to M7 | M2 to M7 routed, nothing above M7 | met | R11 |
 | Global route overflow, router markers | 0 | 0 overflow (19.2% usage), 0 markers | met | R11 |
