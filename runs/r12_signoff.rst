@@ -63,3 +63,40 @@ The project's own checks on ``build/flow/final`` (``make checks``):
 The clock-tree check reads the final database with its SPEF at SS and counts from the
 clk_core port to every register clock pin; the final stage's own report, which leaves the
 SRAM pins and the exchanging pairs out, gives clk_core 255.8 to 294.1 ps.
+
+Complete run on build/flow/final
+--------------------------------
+
+``signoff run signoff/rugao_demod.toml -j 4 --record`` on ``build/flow/final`` (the same
+routed database, rebuilt by ``make final``) ran every check to its end in 1 h 37 min and
+wrote ``runs/signoff.csv``. Its verdict::
+
+  SIGNOFF FAIL rugao_demod (not signed off): 16 passed; failed: structure, crossings,
+  routing, drc, sdc, constrained, exceptions, goals, faults, record; open: rtl, slack,
+  clocks, electrical
+
+Each failed check failed only on its stale pending row ("nothing fails under the pending
+row"), and those rows are gone. DRC ran the deck on 96 of the die's 480 windows; its
+89,462 markers lie in the 17 rules that stock blocks break too. Mutants caught 27 of 30
+and 16 of 20 in control logic. The slack and electrical figures equal the first run's.
+One class is new:
+
+::
+
+  OPEN  clocks  fail slew/func/TT: 68.834 ps (at most 60),
+                u_fft/g_stage[5].u_stage/g_w8.u_w8_lower/y_re[19]$_DFF_P_/CLK; 33 of 17045 pins over
+
+The pins over the limit sit on three leaf nets of 30 sinks each. Read at TT with the
+final SPEF, their drivers switch in 15 to 19 ps and the sinks see up to 68.8 ps, so the
+routed wire of a leaf spread over 27 x 9 um (clkbuf_leaf_90), 33 x 6 um (clkbuf_leaf_516)
+and 21 x 27 um (clkbuf_leaf_13_clk_qtr) sets the slew. The 40 ps figure before routing
+(R10) came from placement parasitics.
+
+The rtl check left its random runs out, because points stayed open that only its name
+pairing explains. Its notes list 614 RTL and 838 netlist registers without a partner.
+Synthesis packs pairs of words of the FFT's stage 4 and 5 delay lines into wider words,
+so a netlist flop named ``line[k][b]`` holds RTL word 2k for b below 24 and word 2k+1
+above, and it merges registers that always hold the same value (csr_awready with
+csr_wready, the equalizer's operand registers with the sample registers they copy). The
+differing outputs, register next states and macro inputs all differ only through those
+registers; equiv and gatesim pass on the same netlist.

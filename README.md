@@ -41,7 +41,7 @@ after synthesis); R06 to R10 used the netlist before the freeze (144,168 cells).
 | Slew | 320 ps (Liberty) | 85 / 77 / 106 pins over at SS / TT / FF, worst 621 ps | missed | R12 sign-off |
 | Insertion delay at SS, from the clk_core port | clk_core 350 ps, divided clocks 420 ps | clk_core 255.8 to 294.1 ps; clk_half up to 272.5, clk_qtr up to 289.5 ps | met | R11, extracted |
 | Skew at SS | 80 ps within each clock and across exchanging clocks | 38.3, 35.5, 31.6 ps within; 57.0 and 38.3 ps across | met | R11, extracted |
-| Clock-pin slew at TT | 60 ps | 40.1 ps worst (placement parasitics) | met before routing | R10 |
+| Clock-pin slew at TT | 60 ps | 68.8 ps worst, 33 of 17,045 pins over, on three leaf nets (extracted) | missed | R12 sign-off, complete run |
 | Cells | customer estimate 52,000; sign-off limit 104,000, logic up to 1.5 times | 144,154 after synthesis | over the estimate; within sign-off's 156,000 | `signoff run --only size` |
 | SLVT share | at most 35% of cells | 0.2% after placement | met | R11 placement |
 | Starting utilization and outline | 54%, 2:1, long side west to east | 54.4% after scan replacement, core 291.60 x 145.80 um, die 295.92 x 150.12 um | met | R06, R11 |
@@ -50,7 +50,7 @@ after synthesis); R06 to R10 used the netlist before the freeze (144,168 cells).
 | Signal layers | M1 to M7 | M2 to M7 routed, nothing above M7 | met | R11 |
 | Global route overflow, router markers | 0 | 0 overflow (19.2% usage), 0 markers | met | R11 |
 | Static IR drop | 2.5% per rail at the workload's power | 1.00% VDD, 0.74% VSS at TT | met | R12 sign-off |
-| Sign-off | SIGNOFF PASS | R12: lock, size, design, bench, coverage, gatesim, equiv, grid, LVS, placement, power, IR, macros, antenna, corners, parasitics pass; slack, electrical, structure, crossings, rtl open; the rest had not reported when recorded | open | `signoff/pending`, R12 |
+| Sign-off | SIGNOFF PASS | R12, complete run: 16 checks pass; rtl, slack, clocks and electrical open; the other failures were stale pending rows, now removed | not signed off | `signoff run`, runs/signoff.csv |
 
 FFT_W is 12. The model's accuracy study gives error-free 64-QAM decisions from FFT_W 12
 up, and not at 11; every width gives more cells than the estimate, so 12 also comes
