@@ -20,6 +20,54 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $cts_wire_layer
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set_dont_use $dont_use_cells
+
+# Buffer the scan ports
+# Stitching after placement joins each chain's first scan input and last
+# output to the ports directly. Sign-off wants a buffer at each port that
+# switches; R12 found eight scan ports without one, and scan_in[9], on a
+# flop's scan input directly, missed hold at SS. The port keeps its net; the
+# flop and any logic move to a new net behind the buffer, which is placed
+# at the port and legalized with the hold buffers.
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set buffer_master [[ord::get_db] findMaster $port_buffer]
+set buffered {}
+foreach bterm [$block getBTerms] {
+  set port_name [$bterm getName]
+  if {![string match {scan_in\[*\]} $port_name] && ![string match {scan_out\[*\]} $port_name]} continue
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match {BUF*} [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+  set stem [regsub -all {[^A-Za-z0-9]+} $port_name _]
+  set buffer [odb::dbInst_create $block $buffer_master port_buffer_$stem]
+  set inner_net [odb::dbNet_create $block port_buffer_${stem}_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner_net
+  } else {
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $net
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend buffered $port_name
+}
+puts "hold: [llength $buffered] scan ports buffered: $buffered"
+
+# Give each tie load a tie cell of its own
+# One low tie drove 41 pins, 36 of them SRAM data inputs, with 202 fF, and
+# its flop input read 621 ps of slew at SS (R12).
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
 estimate_parasitics -placement
 
 # Report the tree at the fast corner
@@ -30,7 +78,13 @@ report_clock_tree hold fast clock_tree_fast.rpt
 # Setup at the slow corner is judged again in the next stage, which repairs
 # it on global route parasitics.
 report_worst_slack -min
-repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_max_buffer_percent
+# A single round at the full margin stopped with 224 endpoints still failing
+# by up to 38.8 ps (RSZ-0064 after 15,142 buffers, R13), where a round at
+# 10 ps had met every endpoint (R12); so a round at 10 ps comes first.
+foreach margin [list 10 $cts_hold_margin] {
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_max_buffer_percent
+  report_worst_slack -min
+}
 detailed_placement
 check_placement -verbose
 

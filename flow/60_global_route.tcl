@@ -31,9 +31,14 @@ puts "route: [count_markers congestion.rpt] congested gcells after global route 
 # Repair on global route parasitics
 # Setup reads worse here than after the tree; new and resized cells are
 # legalized and their nets routed again.
+# Routed wires on a net of many pins lose more slew than global route
+# parasitics show, so the repair keeps a margin and a fanout limit. Hold at
+# SS is repaired here too: the repair after the tree sees FF only.
 estimate_parasitics -global_routing
-repair_design
+set_max_fanout $route_max_fanout [current_design]
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_max_buffer_percent
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file congestion_repair.rpt

@@ -16,12 +16,30 @@ set cts_cluster_diameter 40
 # Insertion delay limits from the clk_core port and the skew limit, in ps
 set cts_limits {clk_core 350 clk_half 420 clk_qtr 420}
 set cts_skew_limit 80
-# Hold margin of the repair after the tree, in ps. The fakeram pins need
-# about 50 ps of hold at every corner, which the macro timing views carry.
-set cts_hold_margin 10
+# Hold margin of the repair after the tree at FF, in ps. The fakeram pins
+# need about 50 ps of hold at every corner, which the macro timing views
+# carry. At 10 ps on placement parasitics, the rate buffer's read enable
+# missed hold at FF by 3.4 ps on the routed database at sign-off (R12).
+set cts_hold_margin 20
 set cts_setup_margin 0
 # Hold buffers may add at most this share of the instances
 set hold_max_buffer_percent 20
+
+# Scan ports
+# Stitching joins each chain's ends to its ports directly; this buffer goes
+# between each scan port and its flop or logic.
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Repair at global route, at SS
+# Hold margin at SS, in ps: repaired only at FF after the tree, scan_in[9]
+# missed hold at SS by 8.9 ps in shift mode at sign-off (R12).
+set route_hold_margin 15
+# Slew margin in percent and the largest fanout of a data net: the scan
+# enable's nets of up to 123 pins, read below 320 ps on global route
+# parasitics, reached 436 ps at SS once routed, from 92 ps at their driver
+# (R12).
+set route_slew_margin 20
+set route_max_fanout 32
 
 # Routing
 set route_signal_layers M2-M7
