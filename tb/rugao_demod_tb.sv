@@ -16,6 +16,10 @@ module rugao_demod_tb;
   // (the ack is high in the fourth clk_qtr cycle after the sampling cycle)
   localparam int ACK_DELAY = 16;
 
+  // Gap offsets from t0 of a data symbol swept across its first LLRs entering the rate buffer
+  localparam int GAP_FIRST = 592;
+  localparam int GAP_LAST = 608;
+
   localparam longint NEVER = 64'h7fff_ffff_ffff;
 
   // Domains for the reset windows
@@ -311,6 +315,66 @@ module rugao_demod_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Output edges
+
+  localparam int OUTPUTS = 22;
+
+  function automatic logic [95:0] output_value(input int k);
+    case (k)
+      0:       return 96'(scan_out);
+      1:       return 96'(smp_phase);
+      2:       return 96'(llr_tvalid);
+      3:       return 96'(llr_tlast);
+      4:       return 96'(llr_tuser);
+      5:       return llr_tdata;
+      6:       return 96'(llr_phase);
+      7:       return 96'(csr_awready);
+      8:       return 96'(csr_wready);
+      9:       return 96'(csr_bvalid);
+      10:      return 96'(csr_bresp);
+      11:      return 96'(csr_arready);
+      12:      return 96'(csr_rvalid);
+      13:      return 96'(csr_rdata);
+      14:      return 96'(csr_rresp);
+      15:      return 96'(csr_phase);
+      16:      return 96'(mac_abort_ack);
+      17:      return 96'(mac_qual_valid);
+      18:      return 96'(mac_qual_sum);
+      19:      return 96'(mac_qual_tag);
+      20:      return 96'(mac_qual_aborted);
+      default: return 96'(mac_phase);
+    endcase
+  endfunction
+
+  function automatic string output_name(input int k);
+    string names [OUTPUTS] = '{"scan_out", "smp_phase", "llr_tvalid", "llr_tlast", "llr_tuser", "llr_tdata",
+                               "llr_phase", "csr_awready", "csr_wready", "csr_bvalid", "csr_bresp",
+                               "csr_arready", "csr_rvalid", "csr_rdata", "csr_rresp", "csr_phase",
+                               "mac_abort_ack", "mac_qual_valid", "mac_qual_sum", "mac_qual_tag",
+                               "mac_qual_aborted", "mac_phase"};
+    return names[k];
+  endfunction
+
+  // Every output comes from a flop of clk_core, clk_half or clk_qtr, and every edge of those
+  // clocks is a rising edge of clk_core. Sample inside the high phase and inside the low
+  // phase, away from both edges, so zero-delay netlists see the same values as the RTL.
+  initial begin : output_edges
+    logic [95:0] high_value [OUTPUTS];
+    forever begin
+      @(posedge clk_core);
+      #(0.75 * high_ns);
+      for (int k = 0; k < OUTPUTS; k++) high_value[k] = output_value(k);
+      @(negedge clk_core);
+      #(0.5 * (period_ns - high_ns));
+      if (cycle >= xcheck_from)
+        for (int k = 0; k < OUTPUTS; k++)
+          if (output_value(k) !== high_value[k])
+            fail($sformatf("%s changed after a falling edge of clk_core: %0h in the high phase, %0h in the low phase",
+                           output_name(k), high_value[k], output_value(k)));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // East port
 
   task automatic east_beat(input longint e);
@@ -378,6 +442,12 @@ module rugao_demod_tb;
                                   $signed(match.expect_data[j][6 * k +: 6]))};
       fail(text);
     end
+    foreach (abort_edge[i])
+      if (abort_must_hit(match, i) && e > abort_edge[i] + FLUSH_WINDOW) begin
+        fail($sformatf("%s beat %0d left at edge %0d, %0d cycles after the abort at edge %0d that flushed it",
+                       match.describe(), j, e, e - abort_edge[i], abort_edge[i]));
+        break;
+      end
     if (match.check_bits) begin
       int count = match.bit_errors(j, llr_tdata);
       match.dut_bit_errors += count;
@@ -1397,6 +1467,25 @@ module rugao_demod_tb;
       drain();
       $display("cycle %0d: gap %0d cycles after the request left %0d beats, closing beat %0b", cycle,
                p.cir_edge + 256 * 4 + 60 + shift - request, p.received, p.closed);
+    end
+    check_register(ADDR_ERRORS, 32'h14);
+
+    // Gap moved one core cycle at a time across the first data pair of symbol 0 at the
+    // demapper (t0 + 595) and its LLRs entering the rate buffer: none of them may leave
+    for (int offset = GAP_FIRST; offset <= GAP_LAST; offset++) begin
+      p = make_packet(QPSK, 3, 1, mild_channel());
+      item = new();
+      item.packet = p;
+      item.header = p.header;
+      item.gap_at = 256 + offset;
+      send_item(item);
+      wait_sent(p);
+      add_abort(p.cir_edge + 256 + offset, CAUSE_ABORT);
+      drain();
+      $display("cycle %0d: gap at t0 + %0d of data symbol 0 left %0d beats", cycle, offset, p.received);
+      if (p.received != 0 || p.closed || !p.reported || !p.report_aborted)
+        fail($sformatf("%s with a gap at t0 + %0d: %0d beats, closing beat %0b, report %0b aborted %0b; expected no beat and an aborted report",
+                       p.describe(), offset, p.received, p.closed, p.reported, p.report_aborted));
     end
     check_register(ADDR_ERRORS, 32'h14);
   endtask
