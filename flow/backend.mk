@@ -47,10 +47,11 @@ $(FLOW_BUILD)/route/$(DESIGN).odb: $(FLOW_BUILD)/route/inputs.sha
 
 route: $(FLOW_BUILD)/route/$(DESIGN).odb
 
-# Timing ECO on the routed database: hold at FF, then setup at SS, each in a
-# session of its own on extracted parasitics. It is not part of the chain to
-# the final database: its first run stopped in detailed routing, whose guides
-# left 19,869 pins unvisited after the incremental global route (R12).
+# ECO on the routed database: clock-pin slew at TT, hold at FF, then setup at
+# SS, each in a session of its own on extracted parasitics. It is not part of
+# the chain to the final database: its first run stopped in detailed routing,
+# whose guides left 19,869 pins unvisited after the incremental global route
+# (R12).
 $(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/route/$(DESIGN).odb $(FLOW_SDC) $(REPAIR_SDC) flow/80_eco.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
 	$(call write_stamp,$(FLOW_HOME))
 
@@ -58,14 +59,18 @@ $(FLOW_BUILD)/eco/$(DESIGN).odb: $(FLOW_BUILD)/eco/inputs.sha
 	@echo "running eco ($(NUM_CORES) threads)"
 	@mkdir -p $(@D)
 	cd $(@D) && FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(CURDIR) FLOW_SDC=$(abspath $(FLOW_SDC)) NUM_CORES=$(NUM_CORES) \
-	  ECO_KIND=hold ECO_DB_IN=../route/$(DESIGN).odb ECO_DB_OUT=hold.odb \
+	  ECO_KIND=clock ECO_DB_IN=../route/$(DESIGN).odb ECO_DB_OUT=clock.odb \
+	  /usr/bin/time -f 'eco clock: %e s, %M kB' $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+	  -log eco_clock.log $(CURDIR)/flow/80_eco.tcl 2>&1 | grep -E '^(Error|\[ERROR|eco)' || test $${PIPESTATUS[0]} -eq 0
+	cd $(@D) && FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(CURDIR) FLOW_SDC=$(abspath $(FLOW_SDC)) NUM_CORES=$(NUM_CORES) \
+	  ECO_KIND=hold ECO_DB_IN=clock.odb ECO_DB_OUT=hold.odb \
 	  /usr/bin/time -f 'eco hold: %e s, %M kB' $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
 	  -log eco_hold.log $(CURDIR)/flow/80_eco.tcl 2>&1 | grep -E '^(Error|\[ERROR|eco)' || test $${PIPESTATUS[0]} -eq 0
 	cd $(@D) && FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(CURDIR) FLOW_SDC=$(abspath $(FLOW_SDC)) NUM_CORES=$(NUM_CORES) \
 	  ECO_KIND=setup ECO_DB_IN=hold.odb ECO_DB_OUT=$(DESIGN).odb \
 	  /usr/bin/time -f 'eco setup: %e s, %M kB' $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
 	  -log eco_setup.log $(CURDIR)/flow/80_eco.tcl 2>&1 | grep -E '^(Error|\[ERROR|eco)' || test $${PIPESTATUS[0]} -eq 0
-	@if grep -E '^\[WARNING STA-(0349|0363|0366|0471)\]' $(@D)/eco_hold.log $(@D)/eco_setup.log; then \
+	@if grep -E '^\[WARNING STA-(0349|0363|0366|0471)\]' $(@D)/eco_clock.log $(@D)/eco_hold.log $(@D)/eco_setup.log; then \
 	  echo "eco: a constraint matches nothing"; exit 1; fi
 
 eco: $(FLOW_BUILD)/eco/$(DESIGN).odb
