@@ -12,9 +12,10 @@ checks below are those it had judged.
 Timing ECO
 ----------
 
-``make eco`` ran its hold round first. At FF on extracted parasitics it found 268
-endpoints (worst -30.0 ps), inserted buffers and resized cells (202 instances, +0.1%
-area), and legalized them. The incremental global route ended with congestion
+``make eco`` ran its hold round first. At FF it found 268 endpoints (worst -30.0 ps),
+inserted buffers and resized cells (202 instances, +0.1% area), and legalized them. The
+session extracted the routed wires but never read them into the timer (found in R13), so
+these figures are not those of the extracted database; sign-off found 2 endpoints at FF. The incremental global route ended with congestion
 (``GRT-0116`` without ``-allow_congestion``; with it, ``GRT-0115``) and the detailed router
 then reported 19,869 ``pin not visited`` errors and stopped (1,628.9 s, 29.9 GB). The ECO
 is out of the chain to the final database until this is understood.
