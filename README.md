@@ -31,10 +31,10 @@ after synthesis); R06 to R10 used the netlist before the freeze (144,168 cells).
 
 | Target | Limit | Measured | Status | Source |
 |---|---|---|---|---|
-| Symbol latency, first sample to last LLR | at most 880 core cycles, the same for every symbol | 876, spread 0 | met | bench, `signoff run --only bench` |
+| Symbol latency, first sample to last LLR | at most 880 core cycles, the same for every symbol | 876, spread 0 | met | bench, R13 sign-off |
 | Sustained 64-QAM throughput | one symbol per 256 cycles, 2,016 LLRs | 256 cycles, 2,016 LLRs | met | bench, workload run |
-| Pilot loop, last pilot read to first corrected bin | at most 12 clk_qtr cycles | 41 core cycles, 11 clk_qtr cycles | met | `make check-pilot-loop` |
-| Coverage | 90% of lines and branches | 99.4% and 98.7% | met | `signoff run --only coverage` on the frozen RTL |
+| Pilot loop, last pilot read to first corrected bin | at most 12 clk_qtr cycles | 41 core cycles, 11 clk_qtr cycles | met | `make check-pilot-loop`, R13 |
+| Coverage | 90% of lines and branches | 99.4% and 98.7% | met | R13 sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | met | R13 sign-off |
 | Setup, both modes, SS / TT / FF, 5% OCV, 30 ps uncertainty, extracted | 0 ps slack | met everywhere; func clk_core +8.8 ps at SS | met | R13 sign-off |
 | clk_half, clk_qtr setup at SS | 1,894 ps, 3,788 ps | +278.2 ps, +292.5 ps | met | R13 sign-off, func |
@@ -45,7 +45,7 @@ after synthesis); R06 to R10 used the netlist before the freeze (144,168 cells).
 | Clock-pin slew at TT | 60 ps | 68.9 ps worst, 29 of 17,045 pins over, on leaf nets of 30 sinks | missed | R13 sign-off |
 | Cells | customer estimate 52,000; sign-off limit 104,000, logic up to 1.5 times | 144,154 after synthesis | over the estimate; within sign-off's 156,000 | `signoff run --only size` |
 | SLVT share | at most 35% of cells | 0.6% of 163,460 cells | met | R13 final database, `make check-cells` |
-| Starting utilization and outline | 54%, 2:1, long side west to east | 54.4% after scan replacement, core 291.60 x 145.80 um, die 295.92 x 150.12 um | met | R06, R11 |
+| Starting utilization and outline | 54%, 2:1, long side west to east | 54.0% after scan replacement, core 291.60 x 145.80 um, die 295.92 x 150.12 um | met | R13, `make check-cells` on the scan database |
 | Scan shift on the final database; four-state run on the final netlist | every chain shifts; no control output unknown after reset | 16 chains, 17,045 flops, 0 wrong bits; 19 control outputs known | met | `make checks`, R13 |
 | Floorplan and scan rules | pins, macros, keep-outs, 16 chains, layers | 64 of 64 checks | met | `make ci-floorplan` |
 | Signal layers | M1 to M7 | M2 to M7 routed, nothing above M7 | met | R13 |
