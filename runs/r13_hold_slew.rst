@@ -167,7 +167,19 @@ routed database, split the three leaves (15 and 15 sinks each, 6 instances new o
 9 nets to route again), legalized them, and passed the incremental global route without
 congestion, since it now sets the same layer adjustment as the global route stage. Its
 detailed route was stopped after 35 minutes at 27.0 GB (4 threads), to leave memory for
-the sign-off run; the ECO has still not finished a detailed route.
+the sign-off run. Run again after sign-off (12 threads), it failed as R12's hold round
+had, 1,768 s and 31.1 GB in::
+
+  Error: u_llrbuf/g_half\[0\].u_queue/_04719_ 2 pin not visited #guides = 7
+  Error: u_fft/g_stage\[6\].u_stage/u_butterfly/_471_ 2 pin not visited #guides = 18
+  Error: checkConnectivity break, net cfg_cir_shift\[0\]
+
+18,505 nets reported unvisited pins, nearly all of them untouched by the round. The
+detailed router took guides for every net from the session's new global route and
+assigned tracks to 667,215 vertical and 450,212 horizontal wires, so it did not keep the
+routed nets as they were. The ECO stays out of the chain; the next attempt should keep
+the routed database's own guides for untouched nets, or destroy every wire and route
+again from them.
 
 Own checks
 ----------

@@ -105,8 +105,9 @@ paths behind them.
   pairs of words of the FFT's delay lines and merges registers of equal value, so it
   never reaches its random runs. The fix is in synthesis and needs a full build.
 - The timing ECO (`make eco`) has not finished a detailed route: its clock round passed
-  the incremental global route on R13 and was stopped in detailed routing to free
-  memory. Its sessions now read the extracted wires into the timer, which R12's did not.
+  the incremental global route on R13, and the detailed router then reported unvisited
+  pins on 18,505 nets that the round had not touched, as in R12. Its sessions now read
+  the extracted wires into the timer, which R12's did not.
 - The block has 2.8 times the customer's estimate of 52,000 cells (144,154 after
   synthesis). In R06's synthesis the FFT is 50,136 cells, the equalizer 39,171 (27,430 of
   them in its four split complex multipliers), the rate buffer 22,058 (17,132 in the two
