@@ -58,7 +58,7 @@ define run_stage
 endef
 
 # Synthesis
-$(FLOW_BUILD)/synth/inputs.sha: $(RTL_FILES) flow/config.mk FORCE
+$(FLOW_BUILD)/synth/inputs.sha: $(RTL_FILES) flow/config.mk flow/synth_keep.tcl FORCE
 	$(call write_stamp,"$(DONT_USE_CELLS)" $(FLOW_HOME))
 
 $(FLOW_BUILD)/synth/$(DESIGN).v: $(FLOW_BUILD)/synth/inputs.sha

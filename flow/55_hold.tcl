@@ -21,21 +21,23 @@ set_wire_rc -clock -layer $cts_wire_layer
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set_dont_use $dont_use_cells
 
-# Buffer the scan ports
+# Buffer the ports
 # Stitching after placement joins each chain's first scan input and last
 # output to the ports directly. Sign-off wants a buffer at each port that
 # switches; R12 found eight scan ports without one, and scan_in[9], on a
-# flop's scan input directly, missed hold at SS. The port keeps its net; the
-# flop and any logic move to a new net behind the buffer, which is placed
-# at the port and legalized with the hold buffers.
+# flop's scan input directly, missed hold at SS. R13 buffered the scan ports
+# only and left smp_tuser and smp_tvalid on an AND gate, so every port but
+# the clock gets a buffer unless it already meets a single one. The port
+# keeps its net; the flop and any logic move to a new net behind the buffer,
+# which is placed at the port and legalized with the hold buffers.
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set buffer_master [[ord::get_db] findMaster $port_buffer]
 set buffered {}
 foreach bterm [$block getBTerms] {
   set port_name [$bterm getName]
-  if {![string match {scan_in\[*\]} $port_name] && ![string match {scan_out\[*\]} $port_name]} continue
   set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND} || $port_name in $clock_ports} continue
   set iterms [$net getITerms]
   if {[llength $iterms] == 1 && [string match {BUF*} [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
   set stem [regsub -all {[^A-Za-z0-9]+} $port_name _]
@@ -59,7 +61,7 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   lappend buffered $port_name
 }
-puts "hold: [llength $buffered] scan ports buffered: $buffered"
+puts "hold: [llength $buffered] ports buffered: $buffered"
 
 # Give each tie load a tie cell of its own
 # One low tie drove 41 pins, 36 of them SRAM data inputs, with 202 fF, and
@@ -77,6 +79,20 @@ report_clock_tree hold fast clock_tree_fast.rpt
 # Delay cells are left to the repair's own choice among the allowed buffers.
 # Setup at the slow corner is judged again in the next stage, which repairs
 # it on global route parasitics.
+# The macros' clock pins get more hold uncertainty than the clock's own,
+# which it replaces there, so that their inputs are repaired with more margin.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} continue
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {$pin_name in {clk rclk wclk}} {
+      lappend macro_clock_pins [get_pins [$inst getName]/$pin_name]
+    }
+  }
+}
+set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
+puts "hold: hold uncertainty of $macro_hold_uncertainty ps at [llength $macro_clock_pins] macro clock pins"
 report_worst_slack -min
 # A single round at the full margin stopped with 224 endpoints still failing
 # by up to 38.8 ps (RSZ-0064 after 15,142 buffers, R13), where a round at
@@ -85,6 +101,7 @@ foreach margin [list 10 $cts_hold_margin] {
   repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_max_buffer_percent
   report_worst_slack -min
 }
+unset_clock_uncertainty -hold $macro_clock_pins
 detailed_placement
 check_placement -verbose
 

@@ -11,8 +11,11 @@ set cts_wire_layer M5
 # Sinks a leaf buffer drives, and the widest leaf cluster in um. Clusters
 # 60 um wide left 18 clock pins of one leaf at 75 ps of slew at TT (R10),
 # over the 60 ps limit; 40 um gave 40 ps at worst and less skew.
-set cts_cluster_size 30
-set cts_cluster_diameter 40
+# Routed, leaves of 30 sinks over up to 33 um still read 68.9 ps at 29 pins
+# at TT, 15 to 19 ps at the driver (R13): the leaf wire sets it, so the
+# clusters are smaller and narrower.
+set cts_cluster_size 24
+set cts_cluster_diameter 25
 # Insertion delay limits from the clk_core port and the skew limit, in ps
 set cts_limits {clk_core 350 clk_half 420 clk_qtr 420}
 set cts_skew_limit 80
@@ -21,14 +24,21 @@ set cts_skew_limit 80
 # carry. At 10 ps on placement parasitics, the rate buffer's read enable
 # missed hold at FF by 3.4 ps on the routed database at sign-off (R12).
 set cts_hold_margin 20
+# Hold uncertainty at the macros' clock pins in the hold stage only, in ps:
+# 25 ps over the SDC's 8, whose place it takes there. With 20 ps of margin
+# the rate buffer's read enable met hold at exactly 20.0 ps in the hold
+# stage, and missed it by 5.6 ps at FF once routed (R13): routing moved the
+# macro clock pins' arrival by about 25 ps more than the data.
+set macro_hold_uncertainty 33
 set cts_setup_margin 0
 # Hold buffers may add at most this share of the instances
 set hold_max_buffer_percent 20
 
-# Scan ports
-# Stitching joins each chain's ends to its ports directly; this buffer goes
-# between each scan port and its flop or logic.
+# Ports
+# The hold stage puts this buffer between each port but the clocks and its
+# flops or logic, unless the port already meets a single buffer.
 set port_buffer BUFx4_ASAP7_75t_R
+set clock_ports {clk_core scan_clk}
 
 # Repair at global route, at SS
 # Hold margin at SS, in ps: repaired only at FF after the tree, scan_in[9]
@@ -38,7 +48,9 @@ set route_hold_margin 15
 # enable's nets of up to 123 pins, read below 320 ps on global route
 # parasitics, reached 436 ps at SS once routed, from 92 ps at their driver
 # (R12).
-set route_slew_margin 20
+# At 20%, one scan-enable net of u_pilot and u_eq still read 336 ps at SS
+# when routed (R13), so the margin is 35%.
+set route_slew_margin 35
 set route_max_fanout 32
 
 # Routing

@@ -42,6 +42,10 @@ export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# Map the FFT delay lines to flops and keep every register of the RTL
+# (see the hook for why)
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_keep.tcl
+
 # Macros
 MACRO_NAMES = fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32 fakeram_256x128
 export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
