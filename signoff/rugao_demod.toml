@@ -95,5 +95,5 @@ reason = "the register file answers OKAY (2'b00) or SLVERR (2'b10) only, so bit 
 
 [[allow]]
 what = "unread_input"
-names = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]", "csr_wdata[7]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]", "csr_wstrb[3]"]
-reason = "registers are word-aligned and the two low address bits are ignored; no writable field uses these data bits, and byte 3 holds no writable field, so its strobe is unread (interface specification, register file)"
+names = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]", "csr_wstrb[3]"]
+reason = "registers are word-aligned and the two low address bits are ignored; no writable field uses these data bits, and byte 3 holds no writable field, so its strobe is unread (interface specification, register file). Bits 7 and 11 to 15 are not listed: the write-data register holds bits 0 to 16, and synthesis keeps every register of the RTL, so those bits reach flops whose outputs feed no field"
