@@ -113,5 +113,15 @@ are not measured before the clock tree and routing.
      - 0 in 96 of 480 windows (stock rule classes aside); LVS traced clean
      - 24,854 incl. macros
 
+   * - R14
+     - 148,660 cells, every RTL register kept
+     - full build from synthesis to GDS and views, sign-off run
+     - +10.3 (func, SS, sign-off)
+     - 0
+     - met at SS, TT and FF, +2.0 ps worst (FF)
+     - 0
+     - 0 in 100 of 496 windows (stock rule classes aside); LVS traced clean
+     - 25,528 incl. macros
+
 R01 (model accuracy) and R05 (mutant survivors) are not flow runs. R07's and R08's tree figures
 are in their records; R08a and R08b are clock-tree variants that R08c replaced.

@@ -97,3 +97,8 @@ reason = "the register file answers OKAY (2'b00) or SLVERR (2'b10) only, so bit 
 what = "unread_input"
 names = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]", "csr_wstrb[3]"]
 reason = "registers are word-aligned and the two low address bits are ignored; no writable field uses these data bits, and byte 3 holds no writable field, so its strobe is unread (interface specification, register file). Bits 7 and 11 to 15 are not listed: the write-data register holds bits 0 to 16, and synthesis keeps every register of the RTL, so those bits reach flops whose outputs feed no field"
+
+# Registers whose width differs between the RTL and the final netlist
+[[retimed]]
+registers = ["u_llrbuf.next_base", "u_demap.lower_metric", "u_demap.u_upper.metric", "u_demap.high_a", "u_demap.high_b", "u_demap.u_lower.distance_re", "u_demap.u_lower.distance_im", "u_demap.u_upper.distance_re", "u_demap.u_upper.distance_im", "u_fft.g_stage[1].u_stage.in_upper_re", "u_fft.g_stage[1].u_stage.in_upper_im", "u_fft.g_stage[1].u_stage.in_lower_re", "u_fft.g_stage[1].u_stage.in_lower_im"]
+reason = "synthesis drops the top bits of these registers (the final netlist holds bits 0 to 137 of u_demap.u_upper.metric's 144 and lacks some top bits of high_a, high_b, the distances and the stage 1 inputs), and keeps u_llrbuf.next_base 16 bits wide where the comparison's reading of the RTL narrows it to 6, so none finds a partner of the same width; what they feed rests on the random runs"
