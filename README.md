@@ -47,7 +47,7 @@ to R10 used the netlist before the freeze (144,168 cells).
 | Slew | 320 ps (Liberty) | 44 pins over at SS, worst 347.1 ps (scan-enable pins behind fanout buffers); none at TT and FF | missed | R14 sign-off |
 | Insertion delay at SS, from the clk_core port | clk_core 350 ps, divided clocks 420 ps | clk_core 262.5 to 330.6 ps (with the SRAM clock pins); clk_half up to 315.6, clk_qtr up to 310.4 ps | met | R14, `make check-clock-tree` |
 | Skew at SS | 80 ps within each clock and across exchanging clocks | 68.1, 59.5, 39.4 ps within; 47.7 and 36.9 ps across | met | R14, `make check-clock-tree` |
-| Clock-pin slew at TT | 60 ps | 56.1 ps worst, none over 60 (R13: 68.9 ps on 29 pins); leaves of at most 24 sinks over 25 um | met in the flow's reading; sign-off's clocks check not yet reported | R14, scratch session on the final database |
+| Clock-pin slew at TT | 60 ps | met, none over 60 ps (56.1 ps worst in the flow's own reading; R13: 68.9 ps on 29 pins); leaves of at most 24 sinks over 25 um | met | R14 sign-off (clocks, 16 of 16) |
 | Cells | customer estimate 52,000; sign-off limit 104,000, logic up to 1.5 times | 148,660 after synthesis (144,154 before every register was kept) | over the estimate; within sign-off's 156,000 | R14, `signoff run --only size` |
 | SLVT share | at most 35% of cells | 1.5% of 171,361 cells | met | R14 final database, `make check-cells` |
 | Starting utilization and outline | 54%, 2:1, long side west to east | 53.7% after scan replacement (53.3% with taps), core 295.92 x 147.96 um, die 300.24 x 152.28 um = 45,720.5 um2 | met | R14, `make check-cells` on the scan database |
@@ -56,7 +56,7 @@ to R10 used the netlist before the freeze (144,168 cells).
 | Signal layers | M1 to M7 | M2 to M7 routed, nothing above M7 | met | R14 |
 | Global route overflow, router markers | 0 | 0 congested gcells, 0 markers | met | R14 |
 | Static IR drop | 2.5% per rail at the workload's power | 0.84% VDD, 0.73% VSS at TT | met | R14 sign-off |
-| Sign-off | SIGNOFF PASS | R14 run: 21 checks pass so far, rtl failed (passes rerun with `[[retimed]]`), electrical open; clocks, sdc, constrained, exceptions, routing, macros, levels, goals, faults and record had not reported when this was written | not signed off | R14 sign-off |
+| Sign-off | SIGNOFF PASS | R14 run: 26 checks pass so far (slack, clocks, sdc, macros among them), rtl failed (passes rerun with `[[retimed]]`), electrical open; routing, levels, goals, faults and record had not reported when this was written | not signed off | R14 sign-off |
 
 FFT_W is 12. The model's accuracy study gives error-free 64-QAM decisions from FFT_W 12
 up, and not at 11; every width gives more cells than the estimate, so 12 also comes
