@@ -96,7 +96,9 @@ Sign-off
 --------
 
 ``signoff run signoff/rugao_demod.toml -j 5 --record`` on ``build/flow/final`` (commit
-bde598f), 1 h 40 min or so beside ``make checks``:
+bde598f), 2 h 17 min beside ``make checks`` and the rtl trials: SIGNOFF FAIL, 27 checks
+pass, rtl failed, electrical open, frozen, antenna, rebuilt, levels and record not
+applicable. Routing passed after the check re-examined two of its tiles.
 
 .. list-table::
    :header-rows: 1

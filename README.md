@@ -56,7 +56,7 @@ to R10 used the netlist before the freeze (144,168 cells).
 | Signal layers | M1 to M7 | M2 to M7 routed, nothing above M7 | met | R14 |
 | Global route overflow, router markers | 0 | 0 congested gcells, 0 markers | met | R14 |
 | Static IR drop | 2.5% per rail at the workload's power | 0.84% VDD, 0.73% VSS at TT | met | R14 sign-off |
-| Sign-off | SIGNOFF PASS | R14 run: 24 checks pass so far (slack, clocks, sdc, macros among them), rtl failed (passes rerun with `[[retimed]]`), electrical open; routing, levels, goals, faults and record had not reported when this was written | not signed off | R14 sign-off |
+| Sign-off | SIGNOFF PASS | R14 run: SIGNOFF FAIL, 27 checks pass (slack, clocks, routing, drc, lvs among them), rtl failed (passes in a rerun with `[[retimed]]`), electrical open; frozen, antenna, rebuilt, levels and record not applicable | not signed off | R14 sign-off, runs/signoff.csv |
 
 FFT_W is 12. The model's accuracy study gives error-free 64-QAM decisions from FFT_W 12
 up, and not at 11; every width gives more cells than the estimate, so 12 also comes
