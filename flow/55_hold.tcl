@@ -34,11 +34,18 @@ set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set buffer_master [[ord::get_db] findMaster $port_buffer]
 set buffered {}
+set unloaded {}
 foreach bterm [$block getBTerms] {
   set port_name [$bterm getName]
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND} || $port_name in $clock_ports} continue
   set iterms [$net getITerms]
+  # A port that nothing reads or drives (an input the design ignores) needs
+  # no buffer; R14 gave 20 such inputs a buffer that drove nothing.
+  if {[llength $iterms] == 0} {
+    lappend unloaded $port_name
+    continue
+  }
   if {[llength $iterms] == 1 && [string match {BUF*} [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
   set stem [regsub -all {[^A-Za-z0-9]+} $port_name _]
   set buffer [odb::dbInst_create $block $buffer_master port_buffer_$stem]
@@ -62,6 +69,7 @@ foreach bterm [$block getBTerms] {
   lappend buffered $port_name
 }
 puts "hold: [llength $buffered] ports buffered: $buffered"
+puts "hold: [llength $unloaded] ports without loads left unbuffered: $unloaded"
 
 # Give each tie load a tie cell of its own
 # One low tie drove 41 pins, 36 of them SRAM data inputs, with 202 fF, and

@@ -37,6 +37,13 @@ puts "route: [count_markers congestion.rpt] congested gcells after global route 
 estimate_parasitics -global_routing
 set_max_fanout $route_max_fanout [current_design]
 repair_design -slew_margin $route_slew_margin
+# A second slew pass: the fanout repair above inserts BUFx2 cells that the
+# same pass does not size again. In R14 one of them drove 32 scan-enable
+# pins and 46 fF, and sign-off found 44 pins over the SS slew limit after
+# routing. The second pass sees those buffers as drivers and resizes or
+# splits them; it runs before the setup and hold repairs, which do not add fanout
+# of that kind, so that hold buffers are not moved behind new ones.
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_max_buffer_percent
 global_route -start_incremental
