@@ -23,7 +23,7 @@ FLOW_SDC := flow/constraints/$(DESIGN).sdc
 RTL_FILES ?= $(sort $(wildcard design.json rtl/*.sv rtl/*.v rtl/*.svh rtl/macros/*.v rtl/macros/*.sv))
 COMMON_TCL := flow/settings.tcl flow/tech.tcl flow/pins.tcl
 
-.PHONY: all flow synth floorplan pdn scan place image image-routed ci clean-flow timing-func signoff FORCE
+.PHONY: all flow synth floorplan pdn scan place image image-routed ci clean-flow timing-func timing-pairs signoff FORCE
 all: flow
 flow: place
 
@@ -137,6 +137,16 @@ timing-func: $(FLOW_BUILD)/place/$(DESIGN).odb
 	@mkdir -p $(FLOW_BUILD)/timing_func
 	cd $(FLOW_BUILD)/timing_func && PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
 	  STA_DB=$(abspath $<) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) $(CURDIR)/scripts/report_func_timing.tcl
+
+# Func-mode timing of each pair of clocks on the final database and its SPEF
+timing-pairs: $(FINAL_DIR)/$(DESIGN).odb $(VIEWS_DIR)/$(DESIGN).spef
+	@mkdir -p $(FLOW_BUILD)/timing_pairs
+	for corner in slow fast; do \
+	  (cd $(FLOW_BUILD)/timing_pairs && PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+	    TIMING_CORNER=$$corner STA_DB=$(abspath $(FINAL_DIR)/$(DESIGN).odb) STA_SPEF=$(abspath $(VIEWS_DIR)/$(DESIGN).spef) \
+	    $(OPENROAD) -no_init -exit -threads $(NUM_CORES) -log pairs_$$corner.log $(CURDIR)/scripts/report_pairs.tcl > /dev/null) || exit 1; \
+	done
+	@cat $(FLOW_BUILD)/timing_pairs/pairs_slow.rpt $(FLOW_BUILD)/timing_pairs/pairs_fast.rpt
 
 # Whole sign-off: every stage to GDS and the views, the sign-off command, then the
 # project's own checks

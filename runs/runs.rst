@@ -123,5 +123,16 @@ are not measured before the clock tree and routing.
      - 0 in 100 of 496 windows (stock rule classes aside); LVS traced clean
      - 25,528 incl. macros
 
+   * - R15
+     - as R14
+     - hold, global and detailed route again (second slew repair), final database,
+       GDS, views, sign-off run: SIGNOFF PASS
+     - +10.8 (func, SS, sign-off)
+     - 0
+     - met at SS, TT and FF, +2.8 ps worst (FF)
+     - 0
+     - 0 in 100 of 496 windows (stock rule classes aside); LVS traced clean
+     - 25,545 incl. macros
+
 R01 (model accuracy) and R05 (mutant survivors) are not flow runs. R07's and R08's tree figures
 are in their records; R08a and R08b are clock-tree variants that R08c replaced.
