@@ -104,8 +104,8 @@ Nothing stands in `signoff/pending`: the R15 run passed every check
   stage 1 inputs, and keeps u_llrbuf.next_base 16 bits wide against the RTL reading's 6
   (R14 record). With them listed, 430 of 51,040 compare points, the next states behind
   those registers, rest on 64 random runs of 20,000 cycles with no difference; they are
-  not proved. Equivalence of the final netlist with the synthesized one is proved
-  (equiv).
+  not proved. The final netlist is proved equal to the synthesized one (equiv: every
+  output, register next state and macro input, with scan_en and test_mode at 0).
 - Hold is met with little to spare: +2.8 ps at FF on a rate-buffer flop's scan input
   and +3.9 ps on scan_in[8] to u_pilot (R15, `make timing-pairs`).
 - The timing ECO (`make eco`) has not finished a detailed route: its clock round passed
