@@ -82,8 +82,8 @@ The project needs the installed tools of this machine: OpenROAD-flow-scripts
 | `tests/unit/run_*.sh` | unit benches of the FFT, back end, rate buffer and control units |
 
 `.ci/run` calls `make ci` with an empty HOME and 4 threads. A run on a clean clone of
-commit 7a2baa3 (the R14 flow) passed in 52 minutes on this machine, over twice the 20
-minutes aimed at: synthesis, placement of the flat block and the mutant check (10
+commit e79e567 (the R15 flow and sign-off record) passed in 59 minutes on this machine,
+nearly three times the 20 minutes aimed at: synthesis, placement of the flat block and the mutant check (10
 minutes) take most of it.
 
 ## Documents
