@@ -42,8 +42,7 @@ export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
-# Map the FFT delay lines to flops and keep every register of the RTL
-# (see the hook for why)
+# Map the FFT delay lines to flops (see the hook for why)
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_keep.tcl
 
 # Macros

@@ -79,6 +79,18 @@ reason = "each reset pin is asynchronous and enters its own two-flop synchronize
 # Shift mode only shifts the chains and is not searched for crossings, so the reset
 # pins need no entry of their own there.
 
+# Hand-off views
+# The abstract and the timing models at SS, TT and FF are committed, each
+# marked as generated ('make release-views' copies them from the build);
+# netlist, SPEF and GDS stay in the build.
+[[rebuilt]]
+committed = "views/rugao_demod.lef"
+built = "$final/views/rugao_demod.lef"
+
+[[rebuilt]]
+committed = "views/rugao_demod_*.lib"
+built = "$final/views/rugao_demod_*.lib"
+
 # Floorplan check
 [[fault]]
 name = "moved_macro"
@@ -95,10 +107,6 @@ reason = "the register file answers OKAY (2'b00) or SLVERR (2'b10) only, so bit 
 
 [[allow]]
 what = "unread_input"
-names = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]", "csr_wstrb[3]"]
-reason = "registers are word-aligned and the two low address bits are ignored; no writable field uses these data bits, and byte 3 holds no writable field, so its strobe is unread (interface specification, register file). Bits 7 and 11 to 15 are not listed: the write-data register holds bits 0 to 16, and synthesis keeps every register of the RTL, so those bits reach flops whose outputs feed no field"
+names = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]", "csr_wdata[7]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]", "csr_wstrb[3]"]
+reason = "registers are word-aligned and the two low address bits are ignored; no writable field or write-one-to-clear bit uses data bits 7, 11 to 15 and 17 to 31, so the register file samples none of them, and byte 3 holds no writable field, so its strobe is unread (interface specification, register file)"
 
-# Registers whose width differs between the RTL and the final netlist
-[[retimed]]
-registers = ["u_llrbuf.next_base", "u_demap.lower_metric", "u_demap.u_upper.metric", "u_demap.high_a", "u_demap.high_b", "u_demap.u_lower.distance_re", "u_demap.u_lower.distance_im", "u_demap.u_upper.distance_re", "u_demap.u_upper.distance_im", "u_fft.g_stage[1].u_stage.in_upper_re", "u_fft.g_stage[1].u_stage.in_upper_im", "u_fft.g_stage[1].u_stage.in_lower_re", "u_fft.g_stage[1].u_stage.in_lower_im"]
-reason = "synthesis drops the top bits of these registers (the final netlist holds bits 0 to 137 of u_demap.u_upper.metric's 144 and lacks some top bits of high_a, high_b, the distances and the stage 1 inputs), and keeps u_llrbuf.next_base 16 bits wide where the comparison's reading of the RTL narrows it to 6, so none finds a partner of the same width; what they feed rests on the random runs"
