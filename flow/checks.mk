@@ -16,10 +16,10 @@ CLOCK_TREE_SPEF ?= $(FLOW_BUILD)/final/views/$(DESIGN).spef
 CHECK_ENV := FLOW_HOME=$(FLOW_HOME)
 
 .PHONY: checks checks-faults check-cells check-cells-fault check-clock-tree check-clock-tree-fault \
-  check-pilot-loop check-pilot-loop-fault check-xprop check-xprop-fault check-scan check-scan-fault
+  check-pilot-loop check-pilot-loop-fault check-xprop check-xprop-rtl check-xprop-rtl-fault check-xprop-fault check-scan check-scan-fault
 
-checks: check-cells check-clock-tree check-pilot-loop check-xprop check-scan
-checks-faults: check-cells-fault check-clock-tree-fault check-pilot-loop-fault check-xprop-fault check-scan-fault
+checks: check-cells check-clock-tree check-pilot-loop check-xprop-rtl check-xprop check-scan
+checks-faults: check-cells-fault check-clock-tree-fault check-pilot-loop-fault check-xprop-rtl-fault check-xprop-fault check-scan-fault
 
 # Run a check that must fail: target name, log file, command
 define expect_failure
@@ -65,6 +65,13 @@ check-pilot-loop-fault:
 check-xprop:
 	$(CHECK_ENV) tests/xprop/run.sh $(CHECK_FINAL_NETLIST)
 
+check-xprop-rtl:
+	$(CHECK_ENV) BUILD_DIR=$(CHECK_BUILD)/xprop_rtl tests/xprop/run.sh --rtl
+
+check-xprop-rtl-fault:
+	$(call expect_failure,$@,$(CHECK_BUILD)/xprop_rtl_fault/check.log,\
+	  $(CHECK_ENV) BUILD_DIR=$(CHECK_BUILD)/xprop_rtl_fault tests/xprop/run.sh --rtl --unknown mac_qual_valid)
+
 check-xprop-fault:
 	$(call expect_failure,$@,$(CHECK_BUILD)/xprop_fault/check.log,\
 	  $(CHECK_ENV) BUILD_DIR=$(CHECK_BUILD)/xprop_fault tests/xprop/run.sh $(CHECK_FINAL_NETLIST) --unknown mac_qual_valid)
@@ -76,3 +83,34 @@ check-scan:
 check-scan-fault:
 	$(call expect_failure,$@,$(CHECK_BUILD)/scan_fault/check.log,\
 	  $(CHECK_ENV) BUILD_DIR=$(CHECK_BUILD)/scan_fault tests/scan/run.sh $(CHECK_FINAL_DB) --break 5)
+
+# Port paths of the timing models against flat timing of the final database
+# Each corner's flat figures take one openroad session on the final database
+# and its SPEF. The model is then timed by OpenSTA in a top that holds one
+# instance of the block.
+STA ?= sta
+MODEL_CORNERS := slow typical fast
+MODEL_VIEWS := $(FLOW_BUILD)/final/views
+MODEL_ENV := $(CHECK_ENV) PROJECT_DIR=$(CURDIR) NUM_CORES=4
+model_flat = $(MODEL_ENV) TIMING_CORNER=$(1) MODEL_DB=$(CHECK_FINAL_DB) MODEL_SPEF=$(MODEL_VIEWS)/$(DESIGN).spef \
+  MODEL_FLAT_OUT=$(CHECK_BUILD)/model/flat_$(1).txt $(OPENROAD) -no_init -exit -threads 4 scripts/check_model_flat.tcl \
+  > $(CHECK_BUILD)/model/flat_$(1).log 2>&1 && grep '^check_model:' $(CHECK_BUILD)/model/flat_$(1).log
+model_time = $(MODEL_ENV) TIMING_CORNER=$(1) MODEL_LIB=$(2) MODEL_FLAT_OUT=$(CHECK_BUILD)/model/flat_$(1).txt \
+  MODEL_REPORT=$(3) $(STA) -no_init -no_splash -exit scripts/check_model.tcl
+
+.PHONY: check-model check-model-fault
+
+check-model:
+	@mkdir -p $(CHECK_BUILD)/model
+	@for corner in $(MODEL_CORNERS); do \
+	  $(call model_flat,$$corner) || exit 1; \
+	  $(call model_time,$$corner,$(MODEL_VIEWS)/$(DESIGN)_$$corner.lib,$(CHECK_BUILD)/model/paths_$$corner.rpt) || exit 1; \
+	done
+
+# The slow model without the clock-to-output arc of llr_tvalid
+check-model-fault:
+	@mkdir -p $(CHECK_BUILD)/model $(CHECK_BUILD)/model_fault
+	@test -s $(CHECK_BUILD)/model/flat_slow.txt || $(call model_flat,slow)
+	tclsh scripts/drop_model_arc.tcl $(MODEL_VIEWS)/$(DESIGN)_slow.lib llr_tvalid $(CHECK_BUILD)/model_fault/$(DESIGN)_slow.lib
+	$(call expect_failure,$@,$(CHECK_BUILD)/model_fault/check.log,\
+	  $(call model_time,slow,$(CHECK_BUILD)/model_fault/$(DESIGN)_slow.lib,$(CHECK_BUILD)/model_fault/paths_slow.rpt))
