@@ -21,6 +21,102 @@ set_wire_rc -clock -layer $cts_wire_layer
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set_dont_use $dont_use_cells
 
+# Stitch the chains again along the clock leaves
+# Placement stitched the chains before the tree existed, so neighbours on a
+# chain often hang on different leaves, and their skew became a hold miss on
+# the scan input. Each leaf's flops now follow one another, walked in a
+# serpentine inside the leaf, and the leaves follow a serpentine through
+# bands of the core. A synchronizer's two stages still go as one unit.
+set sync_second {}
+set sync_first {}
+set pairs [open ../scan/sync_stages.txt]
+while {[gets $pairs line] >= 0} {
+  lassign $line first second
+  dict set sync_second $first $second
+  dict set sync_first $second $first
+}
+close $pairs
+
+set dbu [$block getDefUnits]
+set leaf_units {}
+set leaf_points {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  if {[dict exists $sync_first $name]} continue
+  set members [list $inst]
+  if {[dict exists $sync_second $name]} {
+    lappend members [$block findInst [dict get $sync_second $name]]
+  }
+  set leaf [[[$inst findITerm CLK] getNet] getName]
+  lassign [$inst getLocation] x y
+  dict lappend leaf_units $leaf [list $x $y $members]
+  dict lappend leaf_points $leaf [list $x $y]
+}
+
+set leaf_band [expr {$scan_leaf_band * $dbu}]
+set flop_band [expr {$scan_flop_band * $dbu}]
+set leaves {}
+dict for {leaf points} $leaf_points {
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
+  set band [expr {int($y / $leaf_band)}]
+  lappend leaves [list $band [expr {$band % 2 ? -$x : $x}] $leaf]
+}
+set leaves [lsort -integer -index 0 [lsort -real -index 1 $leaves]]
+set flops {}
+foreach entry $leaves {
+  set units {}
+  foreach unit [dict get $leaf_units [lindex $entry 2]] {
+    lassign $unit x y members
+    set band [expr {int($y / $flop_band)}]
+    lappend units [list $band [expr {$band % 2 ? -$x : $x}] $members]
+  }
+  foreach unit [lsort -integer -index 0 [lsort -real -index 1 $units]] {
+    lappend flops {*}[lindex $unit 2]
+  }
+}
+
+set flop_count [llength $flops]
+set chain_length [expr {int(ceil(double($flop_count) / $scan_chains))}]
+set chain_file [open scan_chains.txt w]
+set position 0
+set leaf_changes 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set end [expr {min($position + $chain_length, $flop_count)}]
+  if {$end < $flop_count && [dict exists $sync_second [[lindex $flops [expr {$end - 1}]] getName]]} {
+    incr end
+  }
+  set previous_net [$scan_in getNet]
+  set previous_leaf ""
+  for {set index $position} {$index < $end} {incr index} {
+    set flop [lindex $flops $index]
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous_net
+    set previous_net [[$flop findITerm QN] getNet]
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if {$leaf ne $previous_leaf} {
+      incr leaf_changes
+    }
+    set previous_leaf $leaf
+  }
+  $scan_out disconnect
+  $scan_out connect $previous_net
+  puts $chain_file "chain $chain [expr {$end - $position}]"
+  for {set index $position} {$index < $end} {incr index} {
+    puts $chain_file "  [[lindex $flops $index] getName]"
+  }
+  set position $end
+}
+close $chain_file
+if {$position != $flop_count} {
+  error "hold: [expr {$flop_count - $position}] flops are left out of the chains"
+}
+puts "hold: $flop_count flops on [dict size $leaf_units] leaves stitched again, $leaf_changes leaf changes along the chains"
+
 # Buffer the ports
 # Stitching after placement joins each chain's first scan input and last
 # output to the ports directly. Sign-off wants a buffer at each port that
@@ -30,7 +126,6 @@ set_dont_use $dont_use_cells
 # the clock gets a buffer unless it already meets a single one. The port
 # keeps its net; the flop and any logic move to a new net behind the buffer,
 # which is placed at the port and legalized with the hold buffers.
-set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set buffer_master [[ord::get_db] findMaster $port_buffer]
 set buffered {}

@@ -31,6 +31,11 @@ set cts_hold_margin 20
 # macro clock pins' arrival by about 25 ps more than the data.
 set macro_hold_uncertainty 33
 set cts_setup_margin 0
+# Band heights in um of the chains' second stitching after the tree: leaves
+# are walked through bands about as tall as a leaf cluster, and each leaf's
+# flops through bands of a few rows.
+set scan_leaf_band 25
+set scan_flop_band 2.16
 # Hold buffers may add at most this share of the instances
 set hold_max_buffer_percent 20
 
@@ -61,3 +66,13 @@ set route_layer_adjustment 0.25
 # Fill after routing: filler cells only, because decap cells added after
 # routing can break spacing to wires.
 set fill_masters {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+
+# Timing ECO on the routed database
+# Hold margin of each corner's round, in ps. FF carries the thinnest hold
+# paths, and a top's flat timing read hold 4 to 6 ps worse inside a block than
+# the block alone, so FF keeps 10 ps. At SS and TT the margin covers the
+# routed wires of the new cells only.
+set eco_hold_margin {slow 5 typical 5 fast 10}
+set eco_setup_margin 0
+# Clock-pin slew at TT above which a leaf is split, in ps, under sign-off's 60
+set eco_clock_slew 55.0
