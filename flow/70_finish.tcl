@@ -10,8 +10,6 @@ read_db ../route/rugao_demod.odb
 set timing_corners {slow}
 source $::env(PROJECT_DIR)/flow/corners.tcl
 source $::env(PROJECT_DIR)/flow/reports.tcl
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 set block [ord::get_db_block]
 file mkdir views
 
@@ -34,6 +32,14 @@ write_verilog -remove_cells $physical_only views/rugao_demod.v
 
 # Write the abstract
 write_abstract_lef -bloat_occupied_layers views/rugao_demod.lef
+# Mark the abstract as generated, in the build as in its committed copy, since
+# sign-off compares the two as text
+set lef_file [open views/rugao_demod.lef]
+set lef_text [read $lef_file]
+close $lef_file
+set lef_file [open views/rugao_demod.lef w]
+puts -nonewline $lef_file "# Generated from the final database by flow/70_finish.tcl ('make views', copied by 'make release-views'); do not edit\n$lef_text"
+close $lef_file
 
 # Extract with the platform's rules
 # ASAP7 has one set of rules, so every corner reads the same SPEF.
@@ -44,8 +50,15 @@ foreach corner $timing_corners {
   read_spef -corner $corner views/rugao_demod.spef
 }
 
-# Write the constraints as timed
-write_sdc -no_timestamp views/rugao_demod.sdc
+# Read the func constraints as sign-off reads them
+# The mode holds scan_en and test_mode at 0. Without it the SDC leaves scan_en
+# free for repair and times its paths in one core period (-571.3 ps at SS on
+# R15), which sign-off never does. The SDC follows the parasitics because the
+# port budgets refer to the mean clock arrival of the extracted tree.
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+write_sdc -no_timestamp views/rugao_demod_func.sdc
 
 # Report the tree and timing on extracted parasitics
 # The fast corner's tree and hold are reported by the timing model sessions,

@@ -1,31 +1,40 @@
 # Rugao-DEMOD timing ECO on the routed database
-#
-# One round of repair on extracted parasitics, one corner a session:
-# ECO_KIND=hold loads the fast corner and repairs hold, ECO_KIND=setup loads
-# the slow corner and repairs setup. Only new and resized cells move; the
-# wires of every net whose pins changed or moved are routed again.
 
 source $::env(PROJECT_DIR)/flow/settings.tcl
 source $::env(PROJECT_DIR)/flow/backend_settings.tcl
 set_thread_count $thread_count
 
-# Hold margin of this round, in ps, and the clock-pin slew at TT, in ps,
-# above which a leaf is split
-set eco_hold_margin 5
-set eco_clock_slew 55.0
-
-set kind $::env(ECO_KIND)
-if {$kind ni {clock hold setup}} {
-  error "eco: ECO_KIND is $kind, expected clock, hold or setup"
-}
+set round_name $::env(ECO_ROUND)
 read_db $::env(ECO_DB_IN)
+set block [ord::get_db_block]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+file delete -force $::env(ECO_SPEF_OUT)
+
+# Extract the routed database in a session of its own
+# extract_parasitics reorders the wires of every net in the database and drops
+# the router's patches. The ECO sessions of R12 and R13 extracted before they
+# routed, and the detailed router then left 18,505 nets that no round had
+# touched with unvisited pins. So no session routes after it has extracted,
+# and a round writes its database before it extracts the result.
+define_process_corner -ext_model_index 0 X
+if {$round_name eq "extract"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $::env(ECO_SPEF_OUT)
+  exit
+}
+
+lassign [split $round_name :] corner mode
+if {$corner ni {slow typical fast} || $mode ni {func shift}} {
+  error "eco: round $round_name, expected extract or a corner (slow, typical, fast) and a mode (func, shift)"
+}
+set round ${corner}_$mode
+set db_out $::env(ECO_DB_OUT)
+file delete -force $db_out
 
 # Read the corner of this round
-# Clock-pin slew is judged at TT, which the repair stages never load, so the
-# clock round reads the typical Liberty views itself.
-if {$kind eq "clock"} {
-  set timing_corners {typical}
-  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+# corners.tcl knows SS and FF. Clock-pin slew is judged at TT, so this stage
+# reads the typical Liberty views itself.
+if {$corner eq "typical"} {
   set macro_masters {fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32 fakeram_256x128}
   suppress_message STA 1212
   define_corners typical
@@ -38,77 +47,105 @@ if {$kind eq "clock"} {
     read_liberty -corner typical $platform_dir/lib/NLDM/$macro.lib
   }
 } else {
-  set timing_corners [dict get {hold fast setup slow} $kind]
+  set timing_corners [list $corner]
   source $::env(PROJECT_DIR)/flow/corners.tcl
 }
 source $::env(PROJECT_DIR)/flow/reports.tcl
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-read_sdc $::env(PROJECT_DIR)/flow/constraints/rugao_demod_flow.sdc
-set block [ord::get_db_block]
-
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set_global_routing_layer_adjustment $route_signal_layers $route_layer_adjustment
 set_dont_use $dont_use_cells
 
-# Extract the routed wires
-# The timer reads extracted wires only through a SPEF
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef before_$kind.spef
-read_spef -corner $timing_corners before_$kind.spef
-report_clock_pairs eco_$kind timing_before_$kind.rpt
+read_spef -corner $corner $::env(ECO_SPEF_IN)
 
-# Stop here when nothing fails at this corner
-# The setup round also mends slew, capacitance and fanout: on the first
-# routed database the scan enable's last buffers and one data net were over
-# the slew limit at SS on extracted parasitics (R11).
-# Find the clock pins over the slew limit at TT
-# The routed wire of a leaf that spreads its sinks over tens of um, not its
-# driver, gave up to 68.8 ps at TT on the first routed database (R12).
-set clock_pins_over {}
-if {$kind eq "clock"} {
-  foreach pin [sta::all_registers -clock_pins] {
-    set slew [get_property $pin slew_max]
-    if {$slew > $eco_clock_slew} {
-      lappend clock_pins_over [get_full_name $pin]
+# Read the constraints of this mode as sign-off reads them
+# Sign-off holds scan_en and test_mode at 0 in func, and at 1 in shift, where
+# scan_clk runs through the clock mux and the open divider gates. The repair
+# stages' view with the mode unset leaves scan_en free under multicycle paths
+# and clocks the shift paths by clk_core, so it would repair paths that
+# sign-off never times and miss the scan clock's own latency. The SDC follows
+# the parasitics, since its port budgets refer to the extracted tree.
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+report_clock_pairs eco_$round timing_before_$round.rpt
+
+# Judge the round
+# Every round repairs what its corner and mode miss: setup, hold below the
+# corner's margin, slew and capacitance, and at TT the clock-pin slew.
+set hold_margin [dict get $eco_hold_margin $corner]
+proc count_misses {} {
+  global corner round hold_margin eco_setup_margin eco_clock_slew clock_pins_over macro_masters
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set clock_pins_over {}
+  if {$corner eq "typical"} {
+    foreach pin [sta::all_registers -clock_pins] {
+      if {[get_name [[$pin instance] cell]] in $macro_masters} continue
+      if {[get_property $pin slew_max] > $eco_clock_slew} {
+        lappend clock_pins_over [sta::sta_to_db_pin $pin]
+      }
     }
   }
-  puts "eco: [llength $clock_pins_over] clock pins over $eco_clock_slew ps at TT before the round"
-  set worst 0
-} else {
-  set worst [sta::time_sta_ui [sta::worst_slack_cmd [dict get {hold min setup max} $kind]]]
-  puts [format "eco: worst %s slack %.1f ps before the round" $kind $worst]
+  puts [format "eco: %s worst setup %.1f ps, worst hold %.1f ps (margin %s), %d slew and %d capacitance violations, %d clock pins over %s ps" \
+    $round $setup $hold $hold_margin $slew $capacitance [llength $clock_pins_over] $eco_clock_slew]
+  return [dict create setup [expr {$setup < $eco_setup_margin}] hold [expr {$hold < $hold_margin}] \
+    electrical [expr {$slew + $capacitance > 0}] clock [expr {[llength $clock_pins_over] > 0}]]
 }
-set electrical 0
-if {$kind eq "setup"} {
-  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-  puts "eco: $electrical slew, capacitance and fanout violations before the round"
-}
-if {$worst >= 0 && $electrical == 0 && [llength $clock_pins_over] == 0} {
-  puts "eco: no $kind miss, the database passes unchanged"
-  write_db $::env(ECO_DB_OUT)
+set misses [count_misses]
+
+# Pass the database on unchanged when nothing misses
+# The copy keeps it bit for bit, so later stages see the same content.
+if {[lsort -unique [dict values $misses]] eq "0"} {
+  puts "eco: $round has nothing to repair, database copied unchanged"
+  file copy $::env(ECO_SPEF_IN) $::env(ECO_SPEF_OUT)
+  file copy $::env(ECO_DB_IN) $db_out
   exit
 }
 
-# Note every instance before the repair
-set before {}
+# Note every instance and the terminals of every net
+set masters_before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set masters_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+proc net_terms {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $terms]
+}
+set terms_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set terms_before [$net getName] [net_terms $net]
+  }
+}
+set instances_before [llength [$block getInsts]]
 
 remove_fillers
 global_route -start_incremental
-if {$kind eq "clock"} {
-  # Split each leaf with a slow sink in two
-  # A copy of the leaf buffer, on the same input net, takes the half of the
-  # sinks on the far side of the leaf's longer axis; each buffer moves to the
-  # middle of its own sinks.
-  set dbu [$block getDefUnits]
+if {[dict get $misses electrical]} {
+  repair_design
+}
+if {[dict get $misses setup]} {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
+}
+if {[dict get $misses hold]} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_max_buffer_percent
+}
+
+# Split each clock leaf with a slow sink in two
+# A copy of the leaf buffer, on the same input net, takes the half of the
+# sinks on the far side of the leaf's longer axis; each buffer moves to the
+# middle of its own sinks. The routed leaf wire, not its driver, gave up to
+# 68.8 ps at TT on the first routed database (R12).
+if {[dict get $misses clock]} {
   set leaves {}
-  foreach pin_name $clock_pins_over {
-    set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin_name]]]]
+  foreach iterm $clock_pins_over {
+    set net [$iterm getNet]
     dict set leaves [$net getName] $net
   }
   dict for {name net} $leaves {
@@ -145,43 +182,49 @@ if {$kind eq "clock"} {
     }
     puts "eco: leaf $name split, [llength $near] and [llength $far] sinks"
   }
-  estimate_parasitics -placement
-} elseif {$kind eq "hold"} {
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_max_buffer_percent
-} else {
-  repair_design
-  repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -skip_buffer_removal
 }
 
-# Legalize only the new and resized cells
-set changed {}
-foreach inst [$block getInsts] {
+# Legalize only the new and changed cells
+proc changed {inst} {
+  global masters_before
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  return [expr {![dict exists $masters_before $name]
+    || [dict get $masters_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]}]
+}
+foreach inst [$block getInsts] {
+  if {![changed $inst] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
+set changed_insts {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
+  } elseif {[changed $inst]} {
+    lappend changed_insts $inst
   }
 }
-puts "eco: [llength $changed] new, resized or moved instances"
+puts "eco: $round added [expr {[llength [$block getInsts]] - $instances_before}] instances, [llength $changed_insts] new, resized or moved"
 
-# Route again every net whose pins changed or moved
+# Find the nets to route again
+# A net is routed again when its terminals changed or one of its cells moved
+# or changed size. Every other net keeps its wires and the guides they were
+# routed from.
 set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set moved [expr {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]}]
-  if {!$moved} continue
+foreach inst $changed_insts {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set nets [$net getName] $net
     }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {SIGNAL CLOCK} && ![dict exists $nets $name]
+      && (![dict exists $terms_before $name] || [dict get $terms_before $name] ne [net_terms $net])} {
+    dict set nets $name $net
   }
 }
 dict for {name net} $nets {
@@ -190,31 +233,66 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $nets] nets routed again"
-# Existing routes fill some gcells, so the few nets left may pass through
-# congested ones; the detailed router finds room for them.
-global_route -end_incremental -allow_congestion -congestion_report_file congestion_eco_$kind.rpt
-detailed_route -output_drc route_drc_$kind.rpt -verbose 1
-puts "eco: [count_markers route_drc_$kind.rpt] router markers left (route_drc_$kind.rpt)"
+puts "eco: $round routes [dict size $nets] nets again"
+# The incremental global route counts no demand of the routed nets, so a
+# crowded gcell is left to the detailed router.
+global_route -end_incremental -allow_congestion -congestion_report_file congestion_eco_$round.rpt
+
+# Route in detail
+# On a routed block the router can stop with DRT-1231 (a pin without access
+# point) on a net that the round did not touch. The wires of each such net
+# are destroyed too and the route is run again, at most twice.
+proc failed_pin_nets {log_name} {
+  global block
+  set nets {}
+  set log [open $log_name]
+  foreach line [split [read $log] \n] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict set nets [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+  }
+  close $log
+  return $nets
+}
+set attempt 1
+while {1} {
+  utl::teeFileBegin drt_$round.log
+  set failed [catch {detailed_route -output_drc route_drc_$round.rpt -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} break
+  set blocked [failed_pin_nets drt_$round.log]
+  if {[dict size $blocked] == 0 || $attempt == 3} {
+    error "eco: $round detailed route failed: $message"
+  }
+  dict for {name net} $blocked {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: $round detailed route stopped on pins without access point, [dict size $blocked] more nets routed again: [dict keys $blocked]"
+  incr attempt
+}
+set markers [count_markers route_drc_$round.rpt]
+puts "eco: $round $markers router markers left (route_drc_$round.rpt)"
+if {$markers > 0} {
+  error "eco: $round left $markers router markers"
+}
+set antennas [check_antennas -report_file antennas_$round.rpt]
+puts "eco: $round $antennas antenna violations"
 
 filler_placement $fill_masters
 check_placement -verbose
 global_connect
+write_db $db_out
 
 # Judge the round on fresh extraction
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef after_$kind.spef
-read_spef -corner $timing_corners after_$kind.spef
-report_clock_pairs eco_$kind timing_after_$kind.rpt
-if {$kind eq "clock"} {
-  set over 0
-  foreach pin [sta::all_registers -clock_pins] {
-    if {[get_property $pin slew_max] > $eco_clock_slew} {
-      incr over
-    }
-  }
-  puts "eco: $over clock pins over $eco_clock_slew ps at TT after the round"
-}
+write_spef $::env(ECO_SPEF_OUT)
+read_spef -corner $corner $::env(ECO_SPEF_OUT)
+report_clock_pairs eco_$round timing_after_$round.rpt
+count_misses
 report_design_area
-
-write_db $::env(ECO_DB_OUT)

@@ -7,9 +7,9 @@ REPAIR_SDC := flow/constraints/rugao_demod_flow.sdc
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 FINAL_DIR := $(FLOW_BUILD)/final
 VIEWS_DIR := $(FINAL_DIR)/views
-TIMING_CORNERS := slow fast
+TIMING_CORNERS := slow typical fast
 
-.PHONY: cts hold grt route eco final views
+.PHONY: cts hold grt route eco final views release-views
 
 # Clock tree
 $(FLOW_BUILD)/cts/inputs.sha: $(FLOW_BUILD)/place/$(DESIGN).odb $(FLOW_SDC) $(REPAIR_SDC) flow/50_cts.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
@@ -47,42 +47,49 @@ $(FLOW_BUILD)/route/$(DESIGN).odb: $(FLOW_BUILD)/route/inputs.sha
 
 route: $(FLOW_BUILD)/route/$(DESIGN).odb
 
-# ECO on the routed database: clock-pin slew at TT, hold at FF, then setup at
-# SS, each in a session of its own on extracted parasitics. It is not part of
-# the chain to the final database: its first run stopped in detailed routing,
-# whose guides left 19,869 pins unvisited after the incremental global route
-# (R12).
-$(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/route/$(DESIGN).odb $(FLOW_SDC) $(REPAIR_SDC) flow/80_eco.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
-	$(call write_stamp,$(FLOW_HOME))
+# Timing ECO on the routed database
+# One round a corner and mode, each in a session of its own on extracted
+# parasitics: TT (clock-pin slew), then FF (hold), then SS (setup, slew and
+# capacitance). Every round repairs whatever its corner and mode miss and
+# routes the changed nets; a round with nothing to repair copies its input.
+# The routed database is extracted first, in a session that routes nothing.
+ECO_ROUNDS := typical:func typical:shift fast:func fast:shift slow:func slow:shift
+
+# Run one ECO session: $(1) names it, $(2) gives its round and files
+define eco_session
+( cd $(@D) && FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(CURDIR) FLOW_SDC=$(abspath $(FLOW_SDC)) NUM_CORES=$(NUM_CORES) $(2) \
+  /usr/bin/time -f "eco $(1): %e s, %M kB" $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+  -log eco_$(1).log $(CURDIR)/flow/80_eco.tcl 2>&1 | grep -E '^(Error|\[ERROR|eco)' || test $${PIPESTATUS[0]} -eq 0 )
+endef
+
+$(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/route/$(DESIGN).odb $(FLOW_SDC) flow/80_eco.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
+	$(call write_stamp,$(FLOW_HOME) $(ECO_ROUNDS))
 
 $(FLOW_BUILD)/eco/$(DESIGN).odb: $(FLOW_BUILD)/eco/inputs.sha
 	@echo "running eco ($(NUM_CORES) threads)"
 	@mkdir -p $(@D)
-	cd $(@D) && FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(CURDIR) FLOW_SDC=$(abspath $(FLOW_SDC)) NUM_CORES=$(NUM_CORES) \
-	  ECO_KIND=clock ECO_DB_IN=../route/$(DESIGN).odb ECO_DB_OUT=clock.odb \
-	  /usr/bin/time -f 'eco clock: %e s, %M kB' $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
-	  -log eco_clock.log $(CURDIR)/flow/80_eco.tcl 2>&1 | grep -E '^(Error|\[ERROR|eco)' || test $${PIPESTATUS[0]} -eq 0
-	cd $(@D) && FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(CURDIR) FLOW_SDC=$(abspath $(FLOW_SDC)) NUM_CORES=$(NUM_CORES) \
-	  ECO_KIND=hold ECO_DB_IN=clock.odb ECO_DB_OUT=hold.odb \
-	  /usr/bin/time -f 'eco hold: %e s, %M kB' $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
-	  -log eco_hold.log $(CURDIR)/flow/80_eco.tcl 2>&1 | grep -E '^(Error|\[ERROR|eco)' || test $${PIPESTATUS[0]} -eq 0
-	cd $(@D) && FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(CURDIR) FLOW_SDC=$(abspath $(FLOW_SDC)) NUM_CORES=$(NUM_CORES) \
-	  ECO_KIND=setup ECO_DB_IN=hold.odb ECO_DB_OUT=$(DESIGN).odb \
-	  /usr/bin/time -f 'eco setup: %e s, %M kB' $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
-	  -log eco_setup.log $(CURDIR)/flow/80_eco.tcl 2>&1 | grep -E '^(Error|\[ERROR|eco)' || test $${PIPESTATUS[0]} -eq 0
-	@if grep -E '^\[WARNING STA-(0349|0363|0366|0471)\]' $(@D)/eco_clock.log $(@D)/eco_hold.log $(@D)/eco_setup.log; then \
+	@cd $(@D) && rm -f eco_*.log *.odb *.spef
+	@$(call eco_session,extract,ECO_ROUND=extract ECO_DB_IN=../route/$(DESIGN).odb ECO_SPEF_OUT=route.spef)
+	@input=../route/$(DESIGN).odb; spef=route.spef; \
+	for round in $(ECO_ROUNDS); do \
+	  name=$${round/:/_}; output=$$name.odb; \
+	  if [ $$round = $(lastword $(ECO_ROUNDS)) ]; then output=$(DESIGN).odb; fi; \
+	  $(call eco_session,$$name,ECO_ROUND=$$round ECO_DB_IN=$$input ECO_SPEF_IN=$$spef ECO_DB_OUT=$$output ECO_SPEF_OUT=$${output%.odb}.spef); \
+	  input=$$output; spef=$${output%.odb}.spef; \
+	done
+	@if grep -E '^\[WARNING STA-(0349|0363|0366|0471)\]' $(@D)/eco_*.log; then \
 	  echo "eco: a constraint matches nothing"; exit 1; fi
 
 eco: $(FLOW_BUILD)/eco/$(DESIGN).odb
 
 # Final database, netlist, abstract, parasitics and constraints
-$(FINAL_DIR)/inputs.sha: $(FLOW_BUILD)/route/$(DESIGN).odb $(FLOW_SDC) flow/70_finish.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
+$(FINAL_DIR)/inputs.sha: $(FLOW_BUILD)/eco/$(DESIGN).odb $(FLOW_SDC) flow/70_finish.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
 	$(call write_stamp,$(FLOW_HOME))
 
 $(FINAL_DIR)/$(DESIGN).odb: $(FINAL_DIR)/inputs.sha
 	$(call run_stage,final,70_finish.tcl)
 
-FINAL_VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.v .lef .spef .sdc)
+FINAL_VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.v .lef .spef _func.sdc)
 $(FINAL_VIEWS): $(FINAL_DIR)/$(DESIGN).odb
 	@test -s $@
 
@@ -122,4 +129,35 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/inputs.sha
 	@if grep -E '^\[WARNING STA-(0349|0363|0366|0471)\]' $(FINAL_DIR)/views_$*.log; then \
 	  echo "views $*: a constraint matches nothing"; exit 1; fi
 
-views: $(FINAL_VIEWS) $(foreach corner,$(TIMING_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(FINAL_DIR)/$(DESIGN).gds
+# Shift-mode constraints
+# The final stage writes the func ones from its own session.
+$(VIEWS_DIR)/sdc_inputs.sha: $(FINAL_DIR)/$(DESIGN).odb $(VIEWS_DIR)/$(DESIGN).spef $(FLOW_SDC) scripts/write_mode_sdc.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
+	$(call write_stamp,$(FLOW_HOME))
+
+$(VIEWS_DIR)/$(DESIGN)_shift.sdc: $(VIEWS_DIR)/sdc_inputs.sha
+	@echo "running views shift ($(NUM_CORES) threads)"
+	cd $(FINAL_DIR) && \
+	  FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(CURDIR) FLOW_SDC=$(abspath $(FLOW_SDC)) NUM_CORES=$(NUM_CORES) SIGNOFF_MODE=shift \
+	  /usr/bin/time -f 'views shift: %e s, %M kB' $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+	  -log views_shift.log $(CURDIR)/scripts/write_mode_sdc.tcl 2>&1 | grep -E '^(Error|\[ERROR|views)' || test $${PIPESTATUS[0]} -eq 0
+	@if grep -E '^\[WARNING STA-(0349|0363|0366|0471)\]' $(FINAL_DIR)/views_shift.log; then \
+	  echo "views shift: a constraint matches nothing"; exit 1; fi
+
+views: $(FINAL_VIEWS) $(VIEWS_DIR)/$(DESIGN)_shift.sdc $(foreach corner,$(TIMING_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+  $(FINAL_DIR)/$(DESIGN).gds
+
+# Commit-ready copies of the abstract and the timing models
+# Netlist, parasitics and GDS stay in the build. Sign-off compares these
+# copies with the views just built ([[rebuilt]]).
+RELEASE_DIR := views
+RELEASE_VIEWS := $(RELEASE_DIR)/$(DESIGN).lef $(foreach corner,$(TIMING_CORNERS),$(RELEASE_DIR)/$(DESIGN)_$(corner).lib)
+
+$(RELEASE_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/$(DESIGN).lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(RELEASE_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.lib
+	@mkdir -p $(@D)
+	{ echo "/* Generated from the final database by scripts of flow/ ('make views', copied by 'make release-views'); do not edit */"; cat $<; } > $@
+
+release-views: $(RELEASE_VIEWS)
