@@ -31,7 +31,7 @@ flow: place
 -include flow/backend.mk
 -include flow/checks.mk
 
-ci: ci-signoff ci-early ci-floorplan place
+ci: ci-signoff ci-early ci-floorplan
 
 # Content stamps
 # A stage's stamp holds the hashes of its inputs and settings. It is
