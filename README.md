@@ -20,11 +20,16 @@ not yet finished a detailed route, so it is not in the chain; R15 did not need i
 
 ## RTL freeze
 
-The RTL is frozen at commit 4a26118 ("Enable no rate-buffer regfile port in reset"),
-the last commit that changed `rtl/` or `design.json`. From here an RTL change needs a
-reason from a report, a review or a failing test, named in its commit message. The
-change in 4a26118 came from a failing test: gate-level runs from all ones stopped on a
-read and a write of one rate-buffer word in the first cycle, before reset had acted.
+The RTL is frozen at commit ed5c151 ("RTL: size registers to their value ranges and
+remove dead and duplicate registers"), the last commit that changed `rtl/` or
+`design.json`. From here an RTL change needs a reason from a report, a review or a
+failing test, named in its commit message. The change in ed5c151 came from the rtl
+check's report on R15: synthesis dropped top bits of 13 registers that cannot change, so
+the check paired them only through a `[[retimed]]` entry whose reason was untrue, and
+672 netlist points existed only because synthesis was told to keep every register. The
+registers are now sized to the range of their values in the RTL, bits that feed nothing
+and registers equal to another are removed, and synthesis keeps no register by force.
+The freeze before it was 4a26118 ("Enable no rate-buffer regfile port in reset").
 
 ## Targets
 
@@ -71,13 +76,13 @@ The project needs the installed tools of this machine: OpenROAD-flow-scripts
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check with its fault demonstration |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement (legalized, without repair), `signoff run --early` on that database, and the floorplan and scan check with its fault demonstration |
 | `make place` | ORFS synthesis, then the project's floorplan, power grid, scan and placement stages |
 | `make timing-func` | func-mode timing of the placed database, as sign-off times it |
 | `make cts`, `make hold`, `make grt`, `make route`, `make eco`, `make final`, `make views` | clock tree, hold repair, global and detailed routing, timing ECO, final database and GDS, hand-off views |
 | `make timing-pairs` | func-mode setup at SS and hold at FF of each pair of clocks on the final database, with the worst path of each |
 | `make signoff` | every stage to GDS and the views, the routed picture, `signoff run`, then `make checks` |
-| `make checks` | the project's own checks: clock tree, cells, pilot loop, scan shift, four-state run; `make checks-faults` shows each failing on a bad input |
+| `make checks` | the project's own checks: clock tree, cells, pilot loop, scan shift, four-state runs of the RTL and of the final netlist; `make checks-faults` shows each failing on a bad input |
 | `model/run_selftest.sh`, `model/run_accuracy.sh` | reference model self-test and accuracy study |
 | `tests/unit/run_*.sh` | unit benches of the FFT, back end, rate buffer and control units |
 
