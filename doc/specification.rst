@@ -199,11 +199,48 @@ Clocks, resets and modes
      - shift
 
 clk_core passes a clock mux, whose select is test_mode, to the clock root. clk_half and
-clk_qtr are made by two integrated clock gates at the root, enabled by a 2-bit phase
-counter. Both gates are fed from the root, so one balanced tree serves all three clocks,
-and every rising edge of a divided clock coincides with a rising edge of clk_core. Every
-path among the three functional clocks is timed. A path from a slower clock into clk_core
-gets one core period, so each crossing is registered directly on both sides.
+clk_qtr are made by two integrated clock gates at the mux output, enabled by a 2-bit
+phase counter, so every rising edge of a divided clock coincides with a rising edge of
+clk_core. Every path among the three functional clocks is timed. A path from a slower
+clock into clk_core gets one core period, so each crossing is registered directly on both
+sides.
+
+The mux and both gates are placed at the clk_core pin, just inside the south edge, and the
+tree is built from the mux output. The tree builder takes the two gates as sinks of the
+clk_core tree, each with the insertion delay of its own subtree, so one tree balanced from
+the root serves all three clocks. The SRAM clock pins are taken off their nets while the
+tree is built, because the builder would otherwise give the macros a tree of their own and
+clock them well ahead of their flops. Each pin is then hung on the nearest register leaf
+of its clock, through a separate buffer placed beside the pin.
+
+In R16 an SLVT BUFx16f beside the mux drives the trunk, which splits into two branches.
+The register branch of clk_core has eight levels of buffers and ends in 639 leaf buffers
+of up to 24 registers. The gate branch has two levels, and below each gate three more
+levels end in 11 leaf buffers for clk_half and 46 for clk_qtr. Eleven SRAM clock pins hang
+on clk_core leaves, and the two read clocks of the rate buffer on one clk_half leaf.
+
+.. list-table:: Clock tree at the cts stage, slow corner, before repair (R16)
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Insertion delay from the clk_core pin
+     - Skew
+   * - clk_core
+     - 15,224
+     - 289.3 to 323.9 ps
+     - 34.6 ps
+   * - clk_half
+     - 201
+     - 272.3 to 292.8 ps
+     - 20.5 ps
+   * - clk_qtr
+     - 1,043
+     - 279.8 to 309.7 ps
+     - 29.9 ps
+
+Across clk_core and a divided clock the skew is 51.7 ps with clk_half and 44.1 ps with
+clk_qtr (R16).
 
 Every functional domain has its own active-low reset port, asynchronous at the pin and
 synchronized by two flops of its own clock. No flop has an asynchronous reset, because no
@@ -246,10 +283,22 @@ with part of the pipeline in reset.
    * - shift
      - test_mode = 1, scan_en = 1
      - scan_clk
+   * - flow (placement to routing)
+     - test_mode = 0, scan_en free
+     - clk_core, clk_half, clk_qtr
 
 In shift mode the divider gates' test enables are held by test_mode and every flop is
 clocked by scan_clk. Functional clock gates are instantiated in the RTL through one
 wrapper around the ASAP7 ICG cell, so synthesis infers none (design review R7).
+
+Sign-off times func and shift. The flow's stages from placement to detailed routing time
+a third view, which is func with scan_en left free and without an outside delay. Repair
+then buffers the scan enable's net to every flop (16,468 in R16) and fixes hold on the
+shift paths, which sign-off times in both modes. scan_en changes only between shift and
+capture, while scan_clk runs at 10 ns, so the clock tree, hold and global route stages
+also read ``flow/constraints/rugao_demod_flow.sdc``. It gives every path from scan_en four
+periods of the capturing clock and moves its hold check back to the launching edge. The
+timing ECO, the final stage and the hand-off views use the sign-off modes only.
 
 Packets, abort and errors
 -------------------------
@@ -396,15 +445,24 @@ absorb the difference.
 Floorplan
 ---------
 
-The core is sized from the netlist after scan replacement at 54% utilization (cells, taps
-and macros over the core), with a 2:1 outline and the long side west to east. The netlist
-at FFT_W 12 has 144,168 cells and 17,843 um^2 of cells before scan; after scan
-replacement the core is 291.60 x 145.80 um (die 295.92 x 150.12 um) at 54.4%. The units
-lie in data-flow order from west to east, so the FFT's 48-bit output and the 96-bit LLR
-bus stay short. The plan's positions, drawn for a 210 um core, are scaled to the real
-width; macro sizes and channels are not.
+The core is sized from the netlist as it will be after scan replacement, with every flop
+counted at the area of its scan flop, so that cells and macros fill 54% of the core. The
+outline is 2:1 with the long side west to east. Taps are inserted after the core is sized,
+so they are not counted. The width is rounded up to 2.16 um (40 sites) and the height to
+1.08 um (four rows), and the die adds 2.16 um on every side for the pins.
 
-.. list-table:: Macros (lower-left corner, um from the die origin)
+In R16 the netlist at FFT_W 12 has 143,142 instances (143,133 cells and the nine macros),
+16,468 of them flops. The cells take 17,561 um^2 before scan and 18,761.7 um^2 after, and
+the macros 3,792.1 um^2. Their 22,553.8 um^2 at 54% ask for 41,766 um^2, so the core is
+289.44 x 144.72 um (41,887.8 um^2) and the die 293.76 x 149.04 um. Cells and macros then
+fill 53.8% of the core, and with the 6,292 taps and end caps 54.3% after scan replacement
+(R16).
+
+The units lie in data-flow order from west to east, so the FFT's 48-bit output and the
+96-bit LLR bus stay short. The plan's x positions, drawn for a 210 um core, are scaled to
+the real width and rounded to the site grid, but macro sizes and channels are not scaled.
+
+.. list-table:: Macros (lower-left corner, um from the die origin, R16)
    :header-rows: 1
 
    * - Macro
@@ -413,32 +471,39 @@ width; macro sizes and channels are not.
      - Orientation
    * - fakeregfile_128x64
      - FFT first commutator
-     - (29.92, 114.34), north edge
+     - (29.700, 113.280), north edge
      - MY
    * - fakeregfile_64x64
      - FFT second commutator
-     - (64.64, 119.95), north edge
+     - (64.206, 118.848), north edge
      - R0
    * - fakeram7_256x32, two
      - symbol bank 0, lower and upper band
-     - (110.48, 105.94) and (128.84, 105.94), north edge
+     - (109.674, 104.880) and (128.034, 104.880), north edge
      - MY and R0
    * - fakeram7_256x32, two
      - symbol bank 1, lower and upper band
-     - (110.48, 2.16) and (128.84, 2.16), south edge
+     - (109.674, 2.160) and (128.034, 2.160), south edge
      - MY and R0
    * - fakeram_256x128
      - channel store
-     - (196.56, 2.16), south edge
+     - (195.102, 2.160), south edge
      - R0
    * - fakeregfile_64x64, two
      - LLR rate buffer
-     - (245.16, 119.95) and (263.52, 119.95), north edge
+     - (243.378, 118.848) and (261.738, 118.848), north edge
      - MY and R0
 
-Every macro's pins are on its west edge in R0, so each pair is mirrored to face one
-shared 10 um channel, which a soft blockage keeps for hold buffers. Macros sit flush with
-the core edge so that the rows beside them keep their taps.
+Every macro's pins are on its west edge in R0, so each pair is mirrored to face its
+partner. The two RAMs of each symbol bank and the two regfiles of the rate buffer face
+one shared 10 um channel per pair, which a soft blockage keeps for hold buffers. The FFT
+commutators keep their scaled plan positions and face each other across 26.146 um (R16).
+That gap gets no blockage, because the floorplan keeps only channels of up to 15 um.
+
+Macros sit on the north or south core edge so that the rows beside them keep their taps.
+A north macro is rounded down to the 48 nm grid of macro placement, so the three 64x64
+regfiles end at 146.848 um, 0.032 um below the core's top edge (R16). That strip is far
+narrower than a row, so no row is left beside them without a tap.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -462,19 +527,22 @@ the core edge so that the rows beside them keep their taps.
      - south, M5
      - 100 to 132
 
-The grid has M1 and M2 rails, M5 and M6 straps every 2.7 um, short M7 straps that join
-M6 to the M8 and M9 mesh every 10.8 um, and the supply pins on M9. It is sized for
-Liberty power plus 3 mW per SRAM (5 mW for the channel store), as sign-off counts it
-(design review R8).
+The grid has M1 and M2 rails, M5 and M6 straps every 2.7 um, and an M8 and M9 mesh every
+10.8 um whose M9 straps are the supply pins. M7 straps at the mesh pitch join M6 to M8,
+and they run the full height of the core (R16). The grid is sized for Liberty power plus
+3 mW per SRAM (5 mW for the channel store), as sign-off counts it (design review R8).
 
 Scan and threshold voltages
 ---------------------------
 
-Every flop becomes an ASAP7 scan flop (SDFH, whose output is inverted) and is stitched by
-placement into 16 chains of about 1,060 flops from scan_in[i] to scan_out[i]. No chain ends
-on a synchronizer's first stage. Synthesis maps to LVT first and RVT second; SLVT cells
-enter only through timing repair, and the placement stage fails if they pass 35% of the
-cells.
+Every flop becomes an ASAP7 scan flop (SDFH, whose output is inverted) and is stitched
+into 16 chains from scan_in[i] to scan_out[i]. The chains are stitched by location at
+placement and again along the clock leaves once the tree is built, so that neighbours on
+a chain share a leaf and their skew does not become a hold miss. At placement fifteen
+chains hold 1,030 flops and the last one 1,018 (R16). No chain ends on a synchronizer's
+first stage. Synthesis maps to LVT first and RVT second; SLVT cells enter only through
+timing repair, and the placement stage fails if they pass 35% of the cells. At placement
+they are 0.6% of the cells (R16).
 
 Verification
 ------------
