@@ -152,6 +152,25 @@ proc trace_driver {net} {
   return NULL
 }
 
+# Name the clocks that reach a clock pin
+proc clock_names {pin_name} {
+  set clocks [get_property [get_pins $pin_name] clocks]
+  if {[llength $clocks] == 0} {
+    return none
+  }
+  return [join [lsort [get_name $clocks]] +]
+}
+
+# Find the clock pin of a macro
+proc macro_clock_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return ""
+}
+
 # Classify one load and find its worst hold path
 # A delay-line flop takes D straight from another flop's output.
 set endpoint_cache {}
@@ -189,20 +208,31 @@ proc endpoint_info {load} {
   if {[dict exists $::endpoint_cache $name]} {
     return [dict get $::endpoint_cache $name]
   }
-  set pair none
-  set slack ""
-  # A gate input ends no path, so take the worst path through it
-  if {$class eq "other"} {
-    set path [find_timing_paths -path_delay min -through $pin -group_path_count 1 -endpoint_path_count 1]
-  } else {
-    set path [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1]
+  # Take the slack at the pin and the clocks of the launching and capturing registers
+  # A gate input ends no path, and its slack is that of the worst path through it.
+  set slack [get_property $pin slack_min]
+  if {$slack eq "INF"} {
+    set slack ""
   }
-  if {[llength $path] > 0} {
-    set slack [expr {[get_property $path slack]}]
-    set launch [get_property $path startpoint_clock]
-    set capture [get_property $path endpoint_clock]
-    set pair "[expr {$launch eq "" ? "none" : [get_name $launch]}]->[expr {$capture eq "" ? "none" : [get_name $capture]}]"
+  set launch none
+  if {$kind ne "bterm"} {
+    set driver [trace_driver [$object getNet]]
+    if {$driver ne "NULL" && [is_flop [[[$driver getInst] getMaster] getName]]} {
+      set launch [clock_names [[$driver getInst] getName]/CLK]
+    } elseif {$driver eq "NULL" && [llength [[$object getNet] getBTerms]] > 0} {
+      set launch port
+    }
   }
+  set capture none
+  if {$class eq "output_port"} {
+    set capture port
+  } elseif {$class ne "other"} {
+    set clock_pin [expr {$class eq "macro_input" ? [macro_clock_pin $inst] : "[$inst getName]/CLK"}]
+    if {$clock_pin ne ""} {
+      set capture [clock_names $clock_pin]
+    }
+  }
+  set pair "$launch->$capture"
   set info [list $name $class $pair $slack]
   dict set ::endpoint_cache $name $info
   return $info
