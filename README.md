@@ -86,10 +86,13 @@ The project needs the installed tools of this machine: OpenROAD-flow-scripts
 | `model/run_selftest.sh`, `model/run_accuracy.sh` | reference model self-test and accuracy study |
 | `tests/unit/run_*.sh` | unit benches of the FFT, back end, rate buffer and control units |
 
-`.ci/run` calls `make ci` with an empty HOME and 4 threads. A run on a clean clone of
-commit e79e567 (the R15 flow and sign-off record) passed in 59 minutes on this machine,
-nearly three times the 20 minutes aimed at: synthesis, placement of the flat block and the mutant check (10
-minutes) take most of it.
+`.ci/run` calls `make ci` with an empty HOME: three parts side by side, the sign-off
+checks on 8 threads and the flow on 6. A run on a clean clone of commit 4d6e130 passed
+in 29 minutes (1,742 s) on this machine, at the lowest priority beside the R16 build on
+12 threads, so it is slower than CI alone. Its parts: sign-off lock to coverage 549 s
+(mutants 399 s), synthesis 814 s, floorplan 37 s, grid 207 s, scan 33 s, global placement
+335 s, then the early sign-off and the floorplan check. Synthesis and the grid lie on the
+critical path; CI runs over the 20 minutes aimed at.
 
 ## Documents
 
