@@ -23,13 +23,15 @@ FLOW_SDC := flow/constraints/$(DESIGN).sdc
 RTL_FILES ?= $(sort $(wildcard design.json rtl/*.sv rtl/*.v rtl/*.svh rtl/macros/*.v rtl/macros/*.sv))
 COMMON_TCL := flow/settings.tcl flow/tech.tcl flow/pins.tcl
 
-.PHONY: all flow synth floorplan pdn scan place image image-routed ci clean-flow timing-func timing-pairs signoff FORCE
+.PHONY: all flow synth floorplan pdn scan place image image-routed image-units ci clean-flow timing-func timing-pairs signoff \
+  signoff-command reports-checks FORCE
 all: flow
 flow: place
 
 -include flow/ci.mk
 -include flow/backend.mk
 -include flow/checks.mk
+-include flow/reports.mk
 
 ci: ci-signoff ci-early ci-floorplan
 
@@ -129,6 +131,22 @@ runs/routed.png: $(FLOW_BUILD)/final/$(DESIGN).odb flow/image_routed.py
 
 image-routed: runs/routed.png
 
+# Picture of the cells by unit
+# The database is checked rather than made, so a missing one stops the
+# picture instead of starting the flow.
+UNITS_DB ?= $(FLOW_BUILD)/final/$(DESIGN).odb
+UNITS_DIR ?= $(FLOW_BUILD)/units
+runs/units.png: scripts/dump_units.tcl scripts/draw_units.py FORCE
+	@test -f $(UNITS_DB) || { echo "image-units: $(UNITS_DB) is missing"; exit 1; }
+	@mkdir -p $(UNITS_DIR)
+	cd $(UNITS_DIR) && PROJECT_DIR=$(CURDIR) UNITS_DB=$(abspath $(UNITS_DB)) UNITS_FILE=units.txt \
+	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) -log dump_units.log $(CURDIR)/scripts/dump_units.tcl \
+	  | grep -E '^(Error|\[ERROR|dump_units)' || test $${PIPESTATUS[0]} -eq 0
+	klayout -zz -rd units_file=$(UNITS_DIR)/units.txt -rd png_file=$@ -rd image_width=1200 \
+	  -rd caption="$(DESIGN) $(UNITS_DB)" -r scripts/draw_units.py
+
+image-units: runs/units.png
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 
@@ -148,8 +166,20 @@ timing-pairs: $(FINAL_DIR)/$(DESIGN).odb $(VIEWS_DIR)/$(DESIGN).spef
 	done
 	@cat $(FLOW_BUILD)/timing_pairs/pairs_slow.rpt $(FLOW_BUILD)/timing_pairs/pairs_fast.rpt
 
-# Whole sign-off: every stage to GDS and the views, the sign-off command, then the
-# project's own checks
-signoff: final views runs/routed.png
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES)
-	$(MAKE) checks
+# Whole sign-off: every stage to GDS and the views, the pictures, then the
+# sign-off command beside the timing, clock and latency reports and the
+# project's own checks, which take REPORT_CORES threads
+# The reports run from a recipe rather than as a prerequisite, so that under
+# make -j they never read a final database that is still being written.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_JOBS ?= $(NUM_CORES)
+REPORT_CORES ?= 2
+SIGNOFF_ARGS ?=
+signoff: final views runs/routed.png runs/units.png
+	$(MAKE) -j 2 signoff-command reports-checks
+
+signoff-command:
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+reports-checks:
+	$(MAKE) reports checks NUM_CORES=$(REPORT_CORES)

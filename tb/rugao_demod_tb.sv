@@ -217,6 +217,10 @@ module rugao_demod_tb;
   int latency_min = 1 << 30;
   int latency_max = -1;
   int symbol_interval_max = -1;
+  // Symbol latency of each modulation, for the summary only
+  int modulation_symbols [4] = '{default: 0};
+  int modulation_latency_min [4] = '{default: 1 << 30};
+  int modulation_latency_max [4] = '{default: -1};
   int llrs_per_symbol = 0;
   int bit_errors = 0;
   int model_bit_errors = 0;
@@ -462,6 +466,11 @@ module rugao_demod_tb;
       int value = int'(e - match.cir_edge - 256 * (n + 1));
       if (value < latency_min) latency_min = value;
       if (value > latency_max) latency_max = value;
+      if (match.modulation inside {[SQPSK:QAM64]}) begin
+        modulation_symbols[match.modulation]++;
+        if (value < modulation_latency_min[match.modulation]) modulation_latency_min[match.modulation] = value;
+        if (value > modulation_latency_max[match.modulation]) modulation_latency_max[match.modulation] = value;
+      end
       if (n > 0) begin
         int interval = int'(e - match.beat_edge[match.received - 1 - symbol_beats(match.modulation)]);
         if (interval > symbol_interval_max) symbol_interval_max = interval;
@@ -1798,6 +1807,16 @@ module rugao_demod_tb;
     config_value = CONFIG_RESET;
   endtask
 
+  // Name a modulation in the summary
+  function automatic string modulation_label(input int modulation);
+    case (modulation)
+      SQPSK:   return "SQPSK";
+      QPSK:    return "QPSK";
+      QAM16:   return "16-QAM";
+      default: return "64-QAM";
+    endcase
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Run
 
@@ -1854,6 +1873,11 @@ module rugao_demod_tb;
       $display("FIGURE latency_cycles %0d", latency_max);
       $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
     end
+    // Print the latency of each modulation seen
+    foreach (modulation_symbols[m])
+      if (modulation_symbols[m] > 0)
+        $display("LATENCY %s symbols %0d min %0d max %0d", modulation_label(m), modulation_symbols[m],
+                 modulation_latency_min[m], modulation_latency_max[m]);
     if (test_name == "workload") begin
       if (symbol_interval_max < 0 || llrs_per_symbol == 0) fail("workload measured no symbols");
       $display("FIGURE cycles_per_symbol %0d", symbol_interval_max);
