@@ -103,6 +103,7 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(FINAL_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt flow/backend.mk
+	@mkdir -p $(@D)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(GDS_LEFS) --reference-dir $(FINAL_DIR)
 
