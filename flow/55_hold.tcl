@@ -103,7 +103,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set previous_leaf $leaf
   }
+  # Rename the port's old net, which keeps the old last flop's functional loads.
+  # Under the port's name the netlist writer would join it to the port.
+  set old_net [$scan_out getNet]
   $scan_out disconnect
+  if {[$old_net getName] eq [$scan_out getName]} {
+    $old_net rename "[$scan_out getName]_unchained"
+  }
   $scan_out connect $previous_net
   puts $chain_file "chain $chain [expr {$end - $position}]"
   for {set index $position} {$index < $end} {incr index} {
@@ -116,6 +122,29 @@ if {$position != $flop_count} {
   error "hold: [expr {$flop_count - $position}] flops are left out of the chains"
 }
 puts "hold: $flop_count flops on [dict size $leaf_units] leaves stitched again, $leaf_changes leaf changes along the chains"
+
+# Remove the buffers that the old chains leave without a load
+# Placement's repair buffered some chain links and scan ports; each such buffer
+# now drives nothing, and removing it can leave another one without a load.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUFx|INVx|HB)} [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} continue
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    set found 1
+  }
+}
+puts "hold: $removed buffers and inverters without a load removed"
 
 # Buffer the ports
 # Stitching after placement joins each chain's first scan input and last
@@ -197,13 +226,8 @@ foreach inst [$block getInsts] {
 set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
 puts "hold: hold uncertainty of $macro_hold_uncertainty ps at [llength $macro_clock_pins] macro clock pins"
 report_worst_slack -min
-# A single round at the full margin stopped with 224 endpoints still failing
-# by up to 38.8 ps (RSZ-0064 after 15,142 buffers, R13), where a round at
-# 10 ps had met every endpoint (R12); so a round at 10 ps comes first.
-foreach margin [list 10 $cts_hold_margin] {
-  repair_timing -hold -hold_margin $margin -max_buffer_percent $hold_max_buffer_percent
-  report_worst_slack -min
-}
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_max_buffer_percent
+report_worst_slack -min
 unset_clock_uncertainty -hold $macro_clock_pins
 detailed_placement
 check_placement -verbose

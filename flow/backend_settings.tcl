@@ -19,11 +19,13 @@ set cts_cluster_diameter 25
 # Insertion delay limits from the clk_core port and the skew limit, in ps
 set cts_limits {clk_core 350 clk_half 420 clk_qtr 420}
 set cts_skew_limit 80
-# Hold margin of the repair after the tree at FF, in ps. The fakeram pins
-# need about 50 ps of hold at every corner, which the macro timing views
-# carry. At 10 ps on placement parasitics, the rate buffer's read enable
-# missed hold at FF by 3.4 ps on the routed database at sign-off (R12).
-set cts_hold_margin 20
+# Hold margin of the repair after the tree at FF, in ps. It covers the change
+# from placement to extracted parasitics, which R16 measured pin by pin: 1% of
+# the scan inputs lost more than 4.3 ps and 9 of 16,373 more than 10 ps, 1% of
+# the data inputs more than 7.0 ps. The ECO's FF rounds repair the rest on
+# extracted parasitics. R16's second round at 20 ps added 11,585 buffers,
+# 10,181 of them on scan inputs.
+set cts_hold_margin 10
 # Hold uncertainty at the macros' clock pins in the hold stage only, in ps:
 # 25 ps over the SDC's 8, whose place it takes there. With 20 ps of margin
 # the rate buffer's read enable met hold at exactly 20.0 ps in the hold
