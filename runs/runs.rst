@@ -134,5 +134,16 @@ are not measured before the clock tree and routing.
      - 0 in 100 of 496 windows (stock rule classes aside); LVS traced clean
      - 25,545 incl. macros
 
+   * - R16
+     - 143,142 cells, RTL ed5c151 (registers sized, no keep); clean clone, 12 threads
+     - every stage from empty to detailed route, ECO rounds; structure and equiv fail on
+       the routed database (chain stitching joined old nets to the scan output ports)
+     - -2.6 (global route, SS)
+     - -5.5 (global route)
+     - 15,635 hold buffers; FF flow view on extracted parasitics -9.4 ps before the ECO
+     - 0
+     - 0 router markers after routing and after the ECO's first round
+     - 24,441 incl. macros (global route)
+
 R01 (model accuracy) and R05 (mutant survivors) are not flow runs. R07's and R08's tree figures
 are in their records; R08a and R08b are clock-tree variants that R08c replaced.

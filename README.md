@@ -7,16 +7,17 @@ beat to the LDPC decoder. It holds a 512-point radix-2^3 FFT, a symbol buffer, p
 tracking on clk_qtr, derotation and one-tap equalization, an SQPSK to 64-QAM soft
 demapper with DCM combining, and an LLR rate buffer, with nine SRAM macros.
 
-![Routed design (run R15)](runs/routed.png)
+![Layout by unit, R16 placement](runs/units.png)
 
-The R15 build is **signed off**: `signoff run signoff/rugao_demod.toml` on it ended
-SIGNOFF PASS, with 29 checks passed, five not applicable and an empty pending list
-([runs/r15_slew.rst](runs/r15_slew.rst)). The RTL is frozen (see below) and the whole flow
-runs from RTL to GDS: synthesis, floorplan, scan, placement, clock tree, hold repair,
-routing, the final database, GDS and hand-off views. Setup and hold are met in both
-modes at SS, TT and FF. The rtl check's pass is not a full proof: 430 of 51,040 compare
-points rest on random simulation (see Open items). A timing ECO stage exists but has
-not yet finished a detailed route, so it is not in the chain; R15 did not need it.
+Status. The last build that was signed off is R15 (commit e79e567, SIGNOFF PASS with
+29 checks passed), on the RTL frozen at 4a26118. The RTL changed after that, for the rtl
+check's report (see RTL freeze), so R15 no longer describes the current design. R16
+rebuilt the current RTL from a clean clone with an empty build folder: it routed to 0
+markers, and its new timing ECO stage finished a detailed route on the routed database
+for the first time. R16 fails two sign-off checks, structure and equiv, because the new
+chain stitching after the tree joined an old net to each scan output port
+([runs/r16_rebuild.rst](runs/r16_rebuild.rst)). The fix is in the hold stage, and R17
+rebuilds from the tree stage on. Release 1.0 waits for a build that ends SIGNOFF PASS.
 
 ## RTL freeze
 
@@ -34,34 +35,34 @@ The freeze before it was 4a26118 ("Enable no rate-buffer regfile port in reset")
 ## Targets
 
 Each figure names the run that gave it; the runs are in [runs/runs.rst](runs/runs.rst)
-with a record of each. Flow figures from R11 on come from the frozen RTL (144,154 cells
-after synthesis) to R13; R14 and R15 keep every RTL register in synthesis (148,660
-cells; R15 rebuilt R14 from the hold stage on); R06 to R10 used the netlist before the
-freeze (144,168 cells).
+with a record of each. The first measured column is the current RTL (ed5c151) and flow,
+the second R15, the last signed-off build (RTL 4a26118, 148,660 cells with every register
+kept). Where the current RTL has no figure yet, the check needs a build that passes
+structure and equiv (R17).
 
-| Target | Limit | Measured | Status | Source |
+| Target | Limit | Current RTL | R15 (signed off) | Status |
 |---|---|---|---|---|
-| Symbol latency, first sample to last LLR | at most 880 core cycles, the same for every symbol | 876, spread 0 | met | bench, R15 sign-off |
-| Sustained 64-QAM throughput | one symbol per 256 cycles, 2,016 LLRs | 256 cycles, 2,016 LLRs | met | bench, workload run |
-| Pilot loop, last pilot read to first corrected bin | at most 12 clk_qtr cycles | 41 core cycles, 11 clk_qtr cycles | met | `make check-pilot-loop`, R15 |
-| Coverage | 90% of lines and branches | 99.4% and 98.7% | met | R15 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | met | R15 sign-off |
-| Setup, both modes, SS / TT / FF, 5% OCV, 30 ps uncertainty, extracted | 0 ps slack | met everywhere; func clk_core +10.8 ps at SS | met | R15 sign-off |
-| clk_half, clk_qtr setup at SS | 1,894 ps, 3,788 ps | +225.8 ps, +267.3 ps | met | R15 sign-off, func |
-| Hold, both modes, SS / TT / FF | 0 ps slack | met everywhere; worst +2.8 ps at FF | met | R15 sign-off |
-| Slew | 320 ps (Liberty) | none over in either mode at SS, TT or FF; worst 238.0 ps at SS (R14: 44 pins over, worst 347.1 ps) | met | R15 sign-off |
-| Insertion delay at SS, from the clk_core port | clk_core 350 ps, divided clocks 420 ps | clk_core 262.5 to 330.4 ps (with the SRAM clock pins); clk_half up to 315.8, clk_qtr up to 310.4 ps | met | R15, `make check-clock-tree` |
-| Skew at SS | 80 ps within each clock and across exchanging clocks | 67.9, 59.3, 39.9 ps within; 46.0 and 37.5 ps across | met | R15, `make check-clock-tree` |
-| Clock-pin slew at TT | 60 ps | met, 48.7 ps worst, 0 of 17,258 pins over 60 ps; leaves of at most 24 sinks over 25 um | met | R15 sign-off (clocks, 16 of 16) |
-| Cells | customer estimate 52,000; sign-off limit 104,000, logic up to 1.5 times | 148,660 after synthesis (144,154 before every register was kept) | over the estimate; within sign-off's 156,000 | R15 sign-off (size) |
-| SLVT share | at most 35% of cells | 1.5% of 171,405 cells | met | R15 final database, `make check-cells` |
-| Starting utilization and outline | 54%, 2:1, long side west to east | 53.7% after scan replacement (53.3% with taps), core 295.92 x 147.96 um, die 300.24 x 152.28 um = 45,720.5 um2 | met | R15 `make checks` on the scan database (R14's, reused) |
-| Scan shift on the final database; four-state run on the final netlist | every chain shifts; no control output unknown after reset | 16 chains, 17,258 flops, 0 wrong bits; 19 control outputs known | met | `make checks`, R15 |
-| Floorplan and scan rules | pins, macros, keep-outs, 16 chains, layers | 64 of 64 checks | met | `make ci-floorplan` |
-| Signal layers | M1 to M7 | M2 to M7 routed, nothing above M7 | met | R15 sign-off (routing) |
-| Global route overflow, router markers | 0 | 0 congested gcells, 0 markers | met | R15 |
-| Static IR drop | 2.5% per rail at the workload's power | 0.84% VDD, 0.73% VSS at TT | met | R15 sign-off |
-| Sign-off | SIGNOFF PASS | R15 run: SIGNOFF PASS, 29 checks passed; frozen, antenna, rebuilt, levels and record not applicable; pending list empty | met | R15 sign-off, runs/signoff.csv |
+| Symbol latency, first sample to last LLR | at most 880 core cycles, the same for every symbol | 876 for SQPSK, QPSK, 16-QAM and 64-QAM, spread 0 (bench, `make reports` latency) | 876, spread 0 | met |
+| Sustained 64-QAM throughput | one symbol per 256 cycles, 2,016 LLRs | 256 cycles, 2,016 LLRs (bench, workload) | same | met |
+| Pilot loop, last pilot read to first corrected bin | at most 12 clk_qtr cycles | 41 core cycles, 11 clk_qtr cycles (RTL bench) | same | met |
+| Coverage | 90% of lines and branches | 99.4% and 98.7% (`signoff --only mutants,coverage`) | 99.4% and 98.7% | met |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (survivor 96 is new and cannot be caught, R16 record) | 27 of 30, 18 of 20 | met |
+| RTL against the final netlist | every compare point | passes with no `[[retimed]]` entry; 387 of 50,279 points rest on random runs (synthesized netlist of ed5c151) | passed with 13 registers under `[[retimed]]`; 430 of 51,040 on random runs | met, not a full proof |
+| Final netlist against the synthesized one (equiv), netlist structure | every point; no fighting drivers | fail in R16: 12 registers, one macro input, 15 scan_out nets (chain stitching, fixed in 5c8b1b5) | passed | open (R17) |
+| Setup, both modes, SS / TT / FF, 5% OCV, 30 ps uncertainty, extracted | 0 ps slack | R16 at global route: -2.6 ps on 8 endpoints at SS; the ECO's SS rounds repair it | met everywhere; func clk_core +10.8 ps at SS | open (R17) |
+| Hold, both modes, SS / TT / FF | 0 ps slack | R16 hold buffers 15,635 (R15: 19,962); TT +0.9 ps raised to +13.3 ps by the ECO | met everywhere; worst +2.8 ps at FF | open (R17) |
+| Slew | 320 ps (Liberty) | not yet signed off | none over; worst 238.0 ps at SS | open (R17) |
+| Insertion delay at SS, from the clk_core port | clk_core 350 ps, divided clocks 420 ps | R16 tree stage: clk_core 289.3 to 323.9 ps | clk_core 262.5 to 330.4 ps; clk_half up to 315.8, clk_qtr up to 310.4 ps | open (R17) |
+| Skew at SS | 80 ps within each clock and across exchanging clocks | R16 tree stage: 34.6, 20.5, 29.9 ps within; 51.7 and 44.1 ps across | 67.9, 59.3, 39.9 ps; 46.0 and 37.5 ps | open (R17) |
+| Clock-pin slew at TT | 60 ps | R16 ECO: no clock pin over 55 ps on the routed database | 48.7 ps worst | open (R17) |
+| Cells | customer estimate 52,000; sign-off limit 104,000, logic up to 1.5 times | 143,142 after synthesis (R16, sign-off size check passed) | 148,660 | over the estimate; within sign-off's 156,000 |
+| SLVT share | at most 35% of cells | 0.6% at placement (R16) | 1.5% of 171,405 cells | met |
+| Starting utilization and outline | 54%, 2:1, long side west to east; die at most 45,721 um2 | 54.3% after scan, core 289.44 x 144.72 um, die 293.76 x 149.04 um = 43,782 um2 (R16) | 53.7%, die 45,720.5 um2 | met |
+| Floorplan and scan rules | pins, macros, keep-outs, 16 chains, layers | 64 of 64 checks (CI dry run on 4d6e130) | 64 of 64 | met |
+| Global route overflow, router markers | 0 | 0 congested gcells, 0 markers after routing and after the ECO's first round (R16) | 0, 0 | met |
+| Four-state runs | no control output unknown after reset | RTL: 19 control outputs known from the end of reset (`make check-xprop-rtl`); final netlist not yet | final netlist: 19 known | open (R17) |
+| Static IR drop | 2.5% per rail at the workload's power | not yet signed off | 0.84% VDD, 0.73% VSS at TT | open (R17) |
+| Sign-off | SIGNOFF PASS | R16 fails structure and equiv (partial run on the routed database) | SIGNOFF PASS, 29 checks | open (R17) |
 
 FFT_W is 12. The model's accuracy study gives error-free 64-QAM decisions from FFT_W 12
 up, and not at 11; every width gives more cells than the estimate, so 12 also comes
@@ -81,7 +82,10 @@ The project needs the installed tools of this machine: OpenROAD-flow-scripts
 | `make timing-func` | func-mode timing of the placed database, as sign-off times it |
 | `make cts`, `make hold`, `make grt`, `make route`, `make eco`, `make final`, `make views` | clock tree, hold repair, global and detailed routing, timing ECO, final database and GDS, hand-off views |
 | `make timing-pairs` | func-mode setup at SS and hold at FF of each pair of clocks on the final database, with the worst path of each |
-| `make signoff` | every stage to GDS and the views, the routed picture, `signoff run`, then `make checks` |
+| `make signoff` | every stage to GDS and the views, the pictures, then `signoff run` beside `make reports checks`; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make reports` | timing of each mode and corner (slack of each clock pair, worst paths), insertion delay and skew of each clock, and the bench's latency of each modulation, under build/reports |
+| `make release-views` | copies the abstract and the timing models from the final folder to views/ for committing |
+| `make image-units`, `make image-routed` | the layout by unit (runs/units.png) and the routed wires (runs/routed.png) |
 | `make checks` | the project's own checks: clock tree, cells, pilot loop, scan shift, four-state runs of the RTL and of the final netlist; `make checks-faults` shows each failing on a bad input |
 | `model/run_selftest.sh`, `model/run_accuracy.sh` | reference model self-test and accuracy study |
 | `tests/unit/run_*.sh` | unit benches of the FFT, back end, rate buffer and control units |
@@ -104,38 +108,52 @@ critical path; CI runs over the 20 minutes aimed at.
 
 ## Open items
 
-Nothing stands in `signoff/pending`: the R15 run passed every check
-([runs/r15_slew.rst](runs/r15_slew.rst)). What remains open or is weak:
+Nothing stands in `signoff/pending`. What remains open or is weak:
 
-- The rtl check passes with 40 registers listed under `[[retimed]]`: synthesis drops top
-  bits of the demapper's metrics and distances, of high_a and high_b and of the FFT's
-  stage 1 inputs, and keeps u_llrbuf.next_base 16 bits wide against the RTL reading's 6
-  (R14 record). With them listed, 430 of 51,040 compare points, the next states behind
-  those registers, rest on 64 random runs of 20,000 cycles with no difference; they are
-  not proved. The final netlist is proved equal to the synthesized one (equiv: every
-  output, register next state and macro input, with scan_en and test_mode at 0).
-- Hold is met with little to spare: +2.8 ps at FF on a rate-buffer flop's scan input
-  and +3.9 ps on scan_in[8] to u_pilot (R15, `make timing-pairs`).
-- The timing ECO (`make eco`) has not finished a detailed route: its clock round passed
-  the incremental global route on R13, and the detailed router then reported unvisited
-  pins on 18,505 nets that the round had not touched, as in R12. Its sessions now read
-  the extracted wires into the timer, which R12's did not. R15 met every target without
+- No build of the current RTL is signed off. R16 fails structure and equiv (see
+  Status); R17, with the fix and one hold round at 10 ps, rebuilds from the tree stage on
+  and must then pass `make signoff` with `SIGNOFF_ARGS=--record`. The README's figures
+  for the current RTL come from R16's stages and trials until then.
+- The rtl check leaves 387 of 50,279 compare points to 20,000 random cycles with no
+  difference (run on the synthesized netlist of ed5c151). Every one is restructured
+  arithmetic: the pilot loop's multiply-accumulate and divider datapath (150 points in
+  u_pilot), the partial products of the equalizer's split complex multipliers and the
+  rotators' slope products (110 in u_eq), the FFT's twiddle rotators of stages 3 and 6
+  and the W8 outputs of stages 2, 5 and 8 (95 in u_fft), the demapper's quality sums and
+  metric subtractions (28 in u_demap), and the symbol buffer's read-order table (4 in
+  u_symbuf). The R16 record lists them by register.
+- Icarus 13 cannot read the RTL itself: it stops on a member select of an array of
+  packed structures, which the equalizer and demapper use throughout. The four-state run
+  of the RTL therefore simulates the RTL as the synthesis front end elaborates it
+  (processes turned into registers and multiplexers, not optimized), which is at least as
+  pessimistic about unknowns as the source.
+- R16's hold repair placed 15,635 buffers, 10,181 of them on scan inputs at the 20 ps
+  margin. Measured on R16, the change from placement to extracted parasitics is under
+  4.3 ps for 99% of the scan inputs, so the margin is now 10 ps (4,050 buffers in a trial
+  on R16's tree) and the ECO's FF rounds repair the rest; R17 is the first build with
   it.
-- The block has 2.9 times the customer's estimate of 52,000 cells (148,660 after
-  synthesis in R14 and R15, 144,154 before every register was kept). In R06's synthesis
-  the FFT is 50,136 cells, the equalizer 39,171 (27,430 of
-  them in its four split complex multipliers), the rate buffer 22,058 (17,132 in the two
-  16-entry write queues that 64-QAM's read order needs), the pilot loop 14,645 and the
-  demapper 12,027. The flow maps adders to plain gates rather than full-adder cells, for
-  delay, which raises the count. Hold repair added 19,962 buffers in R14 and R15 (17,277 in R13).
-- The flow's own drop estimate after routing, at the STA's default activity and SS, is
-  4.73% on VDD and 4.05% on VSS (R15) against a 2.5% limit that sign-off judges at the
-  workload's power, where R15 gives 0.84% and 0.73%.
+- The ECO stage has finished one round with a detailed route (TT func on R16: one buffer,
+  2 nets routed again, 0 markers, hold at TT from +0.9 to +13.3 ps). Each round that
+  routes takes about 35 minutes, most of it the router's pin access over the whole
+  block.
+- The block has 2.75 times the customer's estimate of 52,000 cells (143,142 after
+  synthesis in R16). In R06's synthesis the FFT is 50,136 cells, the equalizer 39,171
+  (27,430 of them in its four split complex multipliers), the rate buffer 22,058 (17,132
+  in the two 16-entry write queues that 64-QAM's read order needs), the pilot loop 14,645
+  and the demapper 12,027. The flow maps adders to plain gates rather than full-adder
+  cells, for delay, which raises the count.
 - The flow's placement is not timing-driven, because timing-driven placement ran past 65
   minutes at this size (R03).
 - Three mutants of the drawn 30 survive, and R05 gives the reasoning by which no port
-  sequence reaches them. Two of the 20 control mutants survive (90 and 95); R13 gives
-  the reasoning by which neither changes what leaves the ports. The catch of the
-  rotator's negation carry depends on the bench's fixed packets.
+  sequence reaches them. Three of the 20 control mutants survive: 90 and 95 (R13 gives
+  the reasoning) and 96, which the R16 record shows no port sequence can catch. The
+  catch of the rotator's negation carry depends on the bench's fixed packets.
 - The clock mux is a plain conditional in the RTL, which synthesis maps to an AO21 gate
   on the clock path; the tree stage swaps it to SLVT and places it at the clk_core pin.
+- Comments in `flow/settings.tcl` ("short M7 straps") and in both SDC files (scan_en
+  load counts of earlier netlists) are out of date. They are inputs of every stage, so
+  they are left until the next change that rebuilds from the floorplan anyway.
+- The timing models, the integrator check of the models against flat timing
+  (`make check-model`) and the reports of `make reports` have not yet run on a final
+  database of the current RTL, and the views are not yet committed under `[[rebuilt]]`.
+- CI took 29 minutes in its dry run, against the 20 aimed at (see Running it).
