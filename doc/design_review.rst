@@ -134,3 +134,41 @@ by their plusargs (``test=...``).
      - A packet enters when its header is accepted. An abort before its burst discards
        the burst and reports the packet aborted.
      - test=aborts
+
+Coverage on the current RTL
+---------------------------
+
+The RTL changed at ed5c151 (registers sized to their value ranges). The rows were run
+again on it as follows. Run R16 (``runs/``) is the clean rebuild of that RTL, which did
+not reach sign-off: its routed database fails structure and equiv.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Rows
+     - Run on ed5c151
+     - Result
+   * - R1, R2, R3, R5, R6, R9, R10, R14, R15, R16
+     - The bench under sign-off (``signoff run --only design,bench``), every test
+     - 14 of 14 items passed; latency 876 cycles for every modulation, spread 0
+   * - R4
+     - test=reset_core in the bench; the four-state run of the RTL (``make
+       check-xprop-rtl``)
+     - passed; 19 control outputs known from the end of reset. The run of the final
+       netlist waits for a build that passes sign-off
+   * - R7
+     - Scan shift through every chain (``make check-scan``)
+     - not run on the current RTL: it needs the final database
+   * - R8
+     - Sign-off ir check
+     - not run on the current RTL: it needs the final database
+   * - R11
+     - Floorplan check of the CI dry run on 4d6e130 (the floorplan of run R16)
+     - 64 of 64 checks passed
+   * - R12
+     - Model accuracy study
+     - not run again: the model and FFT_W did not change
+   * - R13
+     - FFT unit bench (``tests/unit/run_fft.sh``); synthesis cell count
+     - passed; 143,142 cells (run R16)
