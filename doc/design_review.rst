@@ -139,7 +139,7 @@ Coverage on the current RTL
 ---------------------------
 
 The RTL changed at ed5c151 (registers sized to their value ranges). The rows were run
-again on it as follows. Run R16 (``runs/``) is the clean rebuild of that RTL, which did
+again on it as follows. Run R16 is the clean rebuild of that RTL, which did
 not reach sign-off: its routed database fails structure and equiv.
 
 .. list-table::
