@@ -145,5 +145,16 @@ are not measured before the clock tree and routing.
      - 0 router markers after routing and after the ECO's first round
      - 24,441 incl. macros (global route)
 
+   * - R17
+     - as R16; R16's stages to placement reused
+     - tree, hold (chain fix, one round at 10 ps), global route; structure and equiv
+       pass on the hold database
+     - -1.2 (global route, SS)
+     - -4.5 (global route)
+     - 4,051 hold buffers; +7.1 ps at FF on placement parasitics
+     - 0
+     - not routed yet
+     - 23,581 incl. macros (global route)
+
 R01 (model accuracy) and R05 (mutant survivors) are not flow runs. R07's and R08's tree figures
 are in their records; R08a and R08b are clock-tree variants that R08c replaced.
