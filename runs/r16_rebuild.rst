@@ -186,3 +186,47 @@ the global-route log names 17 of them).
 
 Fix (5c8b1b5). The old net is renamed, and buffers and inverters without a load are
 removed after stitching. R16's databases keep the fault, so R16 is not signed off.
+
+ECO
+---
+
+The ECO stage ran on R16's routed database while the fault above was found, and it is
+the first ECO that finished a detailed route on this block. Each round is a session of
+its own on the previous round's extraction, with the constraints of its mode as sign-off
+reads them. Hold slack of the round's own corner and mode, worst of all clock pairs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before
+     - Repair
+     - After
+     - Time
+   * - extraction of the routed database
+     -
+     -
+     -
+     - 194 s
+   * - TT, func (margin 5 ps)
+     - +0.9 ps
+     - 1 cell, 2 nets routed again, 0 markers
+     - +13.3 ps
+     - 2,329 s
+   * - TT, shift (margin 5 ps)
+     - +9.6 ps
+     - nothing to repair, database copied
+     - +9.6 ps
+     - 215 s
+   * - FF, func (margin 10 ps)
+     - +2.2 ps (clk_core to clk_core)
+     - 4 hold buffers, 8 nets routed again, 0 markers, 0 antenna violations
+     - +10.4 ps (every pair +10.4 or more)
+     - 3,327 s (beside R17's stages)
+
+Setup in those rounds stayed at +163.6 ps (TT) and +232.0 ps (FF), and no round found a
+slew, capacitance or clock-pin slew violation. A round that routes takes 35 to 55
+minutes, most of it the router's pin access and first pass over the whole block, however
+few nets changed. The FF shift round, which must raise the two scan paths at -8.3 ps
+(``make reports`` on the routed database), and the SS rounds ran after this record was
+written; R16's databases cannot be signed off, so R17 repeats the stage.

@@ -57,6 +57,9 @@ database failed both::
   PASS  structure    7 of 7 items passed, 168 s
   PASS  equiv        6 of 6 items passed, 267 s
 
+``tests/scan/run.sh`` on the same database shifted all 16 chains (15 of 1,030 flops and
+one of 1,018), every bit out: ``scan: PASS (16 chains, every bit out)``.
+
 Open
 ----
 
