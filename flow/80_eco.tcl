@@ -123,9 +123,11 @@ foreach net [$block getNets] {
     dict set terms_before [$net getName] [net_terms $net]
   }
 }
+
+# Count the cells without the fillers, which the round places again at its end
+remove_fillers
 set instances_before [llength [$block getInsts]]
 
-remove_fillers
 global_route -start_incremental
 if {[dict get $misses electrical]} {
   repair_design
