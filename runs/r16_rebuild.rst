@@ -223,10 +223,27 @@ reads them. Hold slack of the round's own corner and mode, worst of all clock pa
      - 4 hold buffers, 8 nets routed again, 0 markers, 0 antenna violations
      - +10.4 ps (every pair +10.4 or more)
      - 3,327 s (beside R17's stages)
+   * - FF, shift (margin 10 ps)
+     - +10.5 ps
+     - nothing to repair, database copied
+     - +10.5 ps
+     - 220 s
+   * - SS, func (setup margin 0, hold margin 5 ps)
+     - setup +5.3 ps, hold +28.4 ps
+     - nothing to repair, database copied
+     - same
+     - 226 s
+   * - SS, shift
+     - setup +752.3 ps, hold +23.4 ps
+     - nothing to repair, database copied
+     - same
+     - 183 s
 
-Setup in those rounds stayed at +163.6 ps (TT) and +232.0 ps (FF), and no round found a
-slew, capacitance or clock-pin slew violation. A round that routes takes 35 to 55
-minutes, most of it the router's pin access and first pass over the whole block, however
-few nets changed. The FF shift round, which must raise the two scan paths at -8.3 ps
-(``make reports`` on the routed database), and the SS rounds ran after this record was
-written; R16's databases cannot be signed off, so R17 repeats the stage.
+Setup stayed at +163.6 ps (TT) and +232.0 ps (FF), and no round found a slew,
+capacitance or clock-pin slew violation. Before the ECO, ``make reports`` on the routed
+database had shift-mode hold at FF at -8.3 ps on two scan paths, and the FF shift round
+found +10.5 ps after the earlier rounds' five cells. Which of them raised the two paths
+was not traced. A round that routes
+takes 35 to 55 minutes, most of it the router's pin access and first pass over the whole
+block, however few nets changed, and a round with nothing to repair about 4 minutes.
+R16's databases cannot be signed off, so R17 repeats the stage.
