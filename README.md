@@ -99,7 +99,8 @@ in 29 minutes (1,742 s) on this machine, at the lowest priority beside the R16 b
 12 threads, so it is slower than CI alone. Its parts: sign-off lock to coverage 549 s
 (mutants 399 s), synthesis 814 s, floorplan 37 s, grid 207 s, scan 33 s, global placement
 335 s, then the early sign-off and the floorplan check. Synthesis and the grid lie on the
-critical path; CI runs over the 20 minutes aimed at.
+critical path; CI runs over the 20 minutes aimed at. A second dry run, on a clean clone
+of bf76a47, passed in 31 minutes (1,848 s) beside R16's ECO stage.
 
 ## Documents
 
