@@ -166,7 +166,9 @@ timing-pairs: $(FINAL_DIR)/$(DESIGN).odb $(VIEWS_DIR)/$(DESIGN).spef
 	done
 	@cat $(FLOW_BUILD)/timing_pairs/pairs_slow.rpt $(FLOW_BUILD)/timing_pairs/pairs_fast.rpt
 
-# Whole sign-off: every stage to GDS and the views, the pictures, then the
+# Whole sign-off: every stage to GDS and the views, the pictures (the cells'
+# picture from a recipe, since it checks the final database rather than
+# making it, and under make -j would run before the final stage), then the
 # sign-off command beside the timing, clock and latency reports and the
 # project's own checks, which take REPORT_CORES threads
 # The reports run from a recipe rather than as a prerequisite, so that under
@@ -175,7 +177,8 @@ timing-pairs: $(FINAL_DIR)/$(DESIGN).odb $(VIEWS_DIR)/$(DESIGN).spef
 SIGNOFF_JOBS ?= $(NUM_CORES)
 REPORT_CORES ?= 2
 SIGNOFF_ARGS ?=
-signoff: final views runs/routed.png runs/units.png
+signoff: final views runs/routed.png
+	$(MAKE) runs/units.png
 	$(MAKE) -j 2 signoff-command reports-checks
 
 signoff-command:

@@ -18,8 +18,9 @@ CHECK_ENV := FLOW_HOME=$(FLOW_HOME)
 .PHONY: checks checks-faults check-cells check-cells-fault check-clock-tree check-clock-tree-fault \
   check-pilot-loop check-pilot-loop-fault check-xprop check-xprop-rtl check-xprop-rtl-fault check-xprop-fault check-scan check-scan-fault
 
-checks: check-cells check-clock-tree check-pilot-loop check-xprop-rtl check-xprop check-scan
-checks-faults: check-cells-fault check-clock-tree-fault check-pilot-loop-fault check-xprop-rtl-fault check-xprop-fault check-scan-fault
+checks: check-cells check-clock-tree check-pilot-loop check-xprop-rtl check-xprop check-scan check-model
+checks-faults: check-cells-fault check-clock-tree-fault check-pilot-loop-fault check-xprop-rtl-fault check-xprop-fault check-scan-fault \
+  check-model-fault
 
 # Run a check that must fail: target name, log file, command
 define expect_failure

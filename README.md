@@ -89,7 +89,7 @@ The project needs the installed tools of this machine: OpenROAD-flow-scripts
 | `make reports` | timing of each mode and corner (slack of each clock pair, worst paths), insertion delay and skew of each clock, and the bench's latency of each modulation, under build/reports |
 | `make release-views` | copies the abstract and the timing models from the final folder to views/ for committing |
 | `make image-units`, `make image-routed` | the layout by unit (runs/units.png) and the routed wires (runs/routed.png) |
-| `make checks` | the project's own checks: clock tree, cells, pilot loop, scan shift, four-state runs of the RTL and of the final netlist; `make checks-faults` shows each failing on a bad input |
+| `make checks` | the project's own checks: clock tree, cells, pilot loop, scan shift, four-state runs of the RTL and of the final netlist, and the timing models' port paths against flat timing (`check-model`); `make checks-faults` shows each failing on a bad input |
 | `model/run_selftest.sh`, `model/run_accuracy.sh` | reference model self-test and accuracy study |
 | `tests/unit/run_*.sh` | unit benches of the FFT, back end, rate buffer and control units |
 
