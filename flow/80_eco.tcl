@@ -187,6 +187,10 @@ if {[dict get $misses clock]} {
 }
 
 # Legalize only the new and changed cells
+# Each keeps a free site on either side. Placed against a routed cell, a new
+# one took the access points of its pins: R17's FF func round (217 hold
+# buffers) stopped twice on DRT-1231 at pilot capture flops and then kept 38
+# shorts and end-of-line faults there.
 proc changed {inst} {
   global masters_before
   set name [$inst getName]
@@ -196,6 +200,8 @@ proc changed {inst} {
 foreach inst [$block getInsts] {
   if {![changed $inst] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+  } elseif {[changed $inst]} {
+    dpl::set_padding_inst $inst 1 1
   }
 }
 detailed_placement
