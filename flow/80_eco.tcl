@@ -187,10 +187,8 @@ if {[dict get $misses clock]} {
 }
 
 # Legalize only the new and changed cells
-# Each keeps a free site on either side. Placed against a routed cell, a new
-# one took the access points of its pins: R17's FF func round (217 hold
-# buffers) stopped twice on DRT-1231 at pilot capture flops and then kept 38
-# shorts and end-of-line faults there.
+# Each keeps a free site on either side, so that it leaves the access points
+# of a routed neighbour's pins alone.
 proc changed {inst} {
   global masters_before
   set name [$inst getName]
@@ -235,6 +233,46 @@ foreach net [$block getNets] {
     dict set nets $name $net
   }
 }
+
+# Route the nets of the cells near a changed one again too
+# R17's FF func round (217 hold buffers) stopped twice with DRT-1231 on
+# routed nets of pilot capture flops near the new buffers, with or without a
+# free site beside them, and routed each such net once its wires were gone.
+# Its third attempt then kept 38 shorts and end-of-line faults at those
+# flops. These nets are routed again from their old guides.
+set reach [$block micronsToDbu 1.0]
+set bin_size [$block micronsToDbu 10.0]
+set bins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend bins [expr {[$box xMin] / $bin_size}],[expr {[$box yMin] / $bin_size}] $inst
+}
+set neighbour_nets 0
+foreach changed_inst $changed_insts {
+  set box [$changed_inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set bx [expr {$x0 / $bin_size - 1}]} {$bx <= $x1 / $bin_size} {incr bx} {
+    for {set by [expr {$y0 / $bin_size - 1}]} {$by <= $y1 / $bin_size} {incr by} {
+      if {![dict exists $bins $bx,$by]} continue
+      foreach inst [dict get $bins $bx,$by] {
+        set other [$inst getBBox]
+        if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $nets [$net getName]]} {
+            dict set nets [$net getName] $net
+            incr neighbour_nets
+          }
+        }
+      }
+    }
+  }
+}
+puts "eco: $round routes $neighbour_nets nets of nearby cells again"
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
