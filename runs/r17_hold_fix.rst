@@ -5,7 +5,8 @@ R17 takes R16's synthesis, floorplan, grid, scan and placement databases, whose 
 did not change, and builds again from the tree stage on a fresh clone of 5c8b1b5, with
 12 threads in every stage. The tree stage reran only because the hold margin lives in
 the settings that it reads too, and it gave R16's tree exactly (the same insertion,
-skew and slack in every line of its report). In this session R17 reached global route.
+skew and slack in every line of its report). Detailed routing and the ECO ran after the
+clone was brought to later commits, which changed no input of the stages before them.
 
 Changes
 -------
@@ -60,11 +61,78 @@ database failed both::
 ``tests/scan/run.sh`` on the same database shifted all 16 chains (15 of 1,030 flops and
 one of 1,018), every bit out: ``scan: PASS (16 chains, every bit out)``.
 
+Hold buffers by class
+---------------------
+
+``scripts/report_hold_buffers.tcl`` on R17's hold database (FF, the repair stages' view,
+placement parasitics), against R16's two rounds::
+
+  class          R16 round 1   R16 round 2   R16 total   R17 (one round)   R17 area_um2
+  scan_input             107        10,181      10,288               108           7.87
+  delay_line_d           224           872       1,096               224          16.33
+  flop_d                 143            72         215               143          10.42
+  macro_input          2,549           173       2,722             2,549         185.82
+  other                1,027           287       1,314             1,027          74.87
+  all                  4,050        11,585      15,635             4,051         295.32
+
+R17's one round places the same buffers as R16's first, and the second round's 20 ps
+margin, which mostly served scan inputs, is gone. By clock pair, 2,365 buffers serve
+clk_core to clk_core, 136 clk_core to clk_qtr (124 of them delay-line flops of the pilot
+capture), and 411 feed clk_core endpoints whose driver is a gate or a port (330 of them
+macro inputs).
+
+Macro inputs now take 63% of the hold buffers, and they limit a further cut. The SRAM
+views ask for 50 ps of hold at every input pin, at every slew and at every corner, since
+they are typical-only views with flat tables. A flop that drives a macro input directly
+gives about 20 to 30 ps at FF, so each of the 889 macro inputs needs two or three
+buffers (2,549 in all). Fewer buffers there would need a real SRAM view with its own
+hold times, not a flow change. Of the 1,027 buffers under "other", which drive a gate
+input rather than a timing endpoint, 1,004 lie inside the rate buffer's two write queues
+(u_llrbuf); where their paths end was not traced.
+
+Detailed routing
+----------------
+
+Detailed routing took 4,164 s with 12 threads and 24.2 GB and left 0 router markers and
+0 antenna violations (R16: 4,472 s).
+
+ECO
+---
+
+The ECO stage extracts once and repairs in six rounds. On R17's routed database the
+typical rounds had nothing to repair::
+
+  eco: typical_func worst setup 165.3 ps, worst hold 9.0 ps (margin 5), 0 slew and 0 capacitance violations, 0 clock pins over 55.0 ps
+  eco: typical_shift worst setup 816.2 ps, worst hold 7.5 ps (margin 5), 0 slew and 0 capacitance violations, 0 clock pins over 55.0 ps
+
+The FF func round found hold at +0.1 ps (clk_core to clk_qtr) and +0.2 ps (clk_core to
+clk_core), under its 10 ps margin, and placed 217 hold buffers on 216 endpoints::
+
+  eco: fast_func worst setup 231.9 ps, worst hold 0.1 ps (margin 10), 0 slew and 0 capacitance violations, 0 clock pins over 55.0 ps
+  eco: fast_func added 217 instances, 217 new, resized or moved
+  eco: fast_func routes 434 nets again
+
+Its detailed route stopped twice on a pin without access point, each time at a flop of
+the pilot capture beside a new buffer::
+
+  [ERROR DRT-1231] Pin u_pilot/captured\[49\]$_DFF_P_/SE does not have access point
+  [ERROR DRT-1231] Pin u_pilot/captured\[249\]$_DFF_P_/D does not have access point
+
+The third attempt ran to the end and left 38 markers (25 shorts, 6 end-of-line keep-outs,
+3 metal spacing, 2 end-of-line spacing, 2 cut spacing), most of them between new nets
+and the pins of the capture flops, so the stage failed after 4,567 s.
+
+A free site on either side of each new or changed cell (35eb291) did not change that: the
+second try placed the same 217 buffers, and after 9 minutes and 22 markers in its second
+pass the router stopped on the same scan enable pin of ``u_pilot/captured[49]``. Each
+pin that stopped the router was on a routed net of a flop near a new buffer, and each
+such net routed once its wires were gone. The round now also destroys the wires of every
+signal net on the cells within 1 um of a new or changed cell and routes them again from
+their old guides (16e33fb), and R17's ECO ran a third time from its first round.
+
 Open
 ----
 
-Detailed routing, the ECO, the final database, the views and the sign-off run of R17
-were not started in this session: detailed routing needs about 24 GB, as did the R16 ECO
-that ran beside it, and the machine has 47 GB. The FF hold that the hold stage leaves
-between 7 and 10 ps on placement parasitics is for the ECO's FF rounds to raise on
-extracted parasitics.
+R17's ECO runs its FF func round a third time, with 5,790 nets to route again (434 of
+the changed cells and 5,356 of the cells near them). The final database, the views and
+the sign-off run follow it.
