@@ -130,9 +130,62 @@ such net routed once its wires were gone. The round now also destroys the wires 
 signal net on the cells within 1 um of a new or changed cell and routes them again from
 their old guides (16e33fb), and R17's ECO ran a third time from its first round.
 
+With that, the third try routed clean in 1,776 s (the detailed route converged from 5,650
+violations after its first pass to 0 in its later passes) and raised FF func hold from
++0.1 to +9.4 ps::
+
+  eco: fast_func routes 5356 nets of nearby cells again
+  eco: fast_func routes 5790 nets again
+  eco: fast_func 0 router markers left (route_drc_fast_func.rpt)
+  eco: fast_func 0 antenna violations
+  eco: fast_func worst setup 231.9 ps, worst hold 9.4 ps (margin 10), 0 slew and 0 capacitance violations, 0 clock pins over 55.0 ps
+
+The other rounds, each on the database of the round before and its fresh extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before
+     - Repair
+     - After
+     - Time
+   * - TT func
+     - setup +165.3 ps, hold +9.0 ps (margin 5)
+     - nothing to repair
+     - unchanged
+     - 144 s
+   * - TT shift
+     - hold +7.5 ps (margin 5)
+     - nothing to repair
+     - unchanged
+     - 145 s
+   * - FF func
+     - hold +0.1 ps (margin 10)
+     - 217 hold buffers, 5,790 nets routed again
+     - hold +9.4 ps, 0 markers
+     - 1,776 s
+   * - FF shift
+     - hold +7.0 ps (margin 10)
+     - 4 hold buffers, 153 nets routed again (145 of nearby cells)
+     - hold +10.0 ps, 0 markers
+     - 1,552 s
+   * - SS func
+     - setup +6.1 ps (clk_core to clk_core), hold +26.0 ps
+     - nothing to repair
+     - unchanged
+     - 139 s
+   * - SS shift
+     - setup +751.4 ps, hold +27.2 ps
+     - nothing to repair
+     - unchanged
+     - 109 s
+
+No round found a slew, capacitance or clock-pin slew miss. A round that routes takes
+about 25 to 30 minutes however small its change, most of it the router's pin access and
+passes over the whole block.
+
 Open
 ----
 
-R17's ECO runs its FF func round a third time, with 5,790 nets to route again (434 of
-the changed cells and 5,356 of the cells near them). The final database, the views and
-the sign-off run follow it.
+The final database, the views and the sign-off run follow the ECO.

@@ -12,14 +12,14 @@ demapper with DCM combining, and an LLR rate buffer, with nine SRAM macros.
 Status. The last build that was signed off is R15 (commit e79e567, SIGNOFF PASS with
 29 checks passed), on the RTL frozen at 4a26118. The RTL changed after that, for the rtl
 check's report (see RTL freeze), so R15 no longer describes the current design. R16
-rebuilt the current RTL from a clean clone with an empty build folder: it routed to 0
-markers, and its new timing ECO stage finished a detailed route on the routed database
-for the first time. R16 fails two sign-off checks, structure and equiv, because the new
-chain stitching after the tree joined an old net to each scan output port
-([runs/r16_rebuild.rst](runs/r16_rebuild.rst)). The fix is in the hold stage, and R17
-rebuilds from the tree stage on: its hold database passes structure and equiv, with 4,051
-hold buffers in place of R16's 15,635, and it has reached global route
-([runs/r17_hold_fix.rst](runs/r17_hold_fix.rst)). Release 1.0 waits for a build that ends
+rebuilt the current RTL from a clean clone with an empty build folder, and failed
+structure and equiv because the chain stitching after the tree joined an old net to each
+scan output port ([runs/r16_rebuild.rst](runs/r16_rebuild.rst)). R17 takes R16's stages
+to placement and rebuilds from the tree on with that fixed and one hold round at 10 ps:
+4,051 hold buffers in place of R16's 15,635, detailed routing with 0 markers, and an ECO
+whose FF rounds raised hold to +9.4 ps (func) and +10.0 ps (shift) with 0 markers after
+two fixes to the ECO's routing ([runs/r17_hold_fix.rst](runs/r17_hold_fix.rst)). R17's
+final database, views and sign-off run come next. Release 1.0 waits for a build that ends
 SIGNOFF PASS.
 
 ## RTL freeze
@@ -52,8 +52,8 @@ structure and equiv (R17).
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (survivor 96 is new and cannot be caught, R16 record) | 27 of 30, 18 of 20 | met |
 | RTL against the final netlist | every compare point | passes with no `[[retimed]]` entry; 387 of 50,279 points rest on random runs (synthesized netlist of ed5c151) | passed with 13 registers under `[[retimed]]`; 430 of 51,040 on random runs | met, not a full proof |
 | Final netlist against the synthesized one (equiv), netlist structure | every point; no fighting drivers | fail in R16: 12 registers, one macro input, 15 scan_out nets (chain stitching); pass on R17's hold database after the fix (5c8b1b5) | passed | open (R17 final) |
-| Setup, both modes, SS / TT / FF, 5% OCV, 30 ps uncertainty, extracted | 0 ps slack | R16 after the ECO, the flow's own timing: func +5.3 ps at SS, +163.6 at TT, +232.0 at FF; R17 at global route -1.2 ps on 7 endpoints | met everywhere; func clk_core +10.8 ps at SS | open (R17) |
-| Hold, both modes, SS / TT / FF | 0 ps slack | R16 after the ECO, the flow's own timing on extracted parasitics: FF func +10.4, FF shift +10.5, TT func +13.3, TT shift +9.6, SS +23.4 ps or more (before it, FF shift -8.3 ps on 2 endpoints). Hold buffers 15,635 in R16, 4,051 in R17 (R15: 19,962) | met everywhere; worst +2.8 ps at FF | open (R17) |
+| Setup, both modes, SS / TT / FF, 5% OCV, 30 ps uncertainty, extracted | 0 ps slack | R17 after the ECO, the flow's own timing: func +6.1 ps at SS, +165.3 at TT, +231.9 at FF; shift +751.4 at SS | met everywhere; func clk_core +10.8 ps at SS | open (R17 sign-off) |
+| Hold, both modes, SS / TT / FF | 0 ps slack | R17 after the ECO, the flow's own timing on extracted parasitics: FF func +9.4, FF shift +10.0, TT func +9.0, TT shift +7.5, SS +26.0 ps or more. Hold buffers 4,051 at the hold stage and 221 in the ECO (R16: 15,635) | met everywhere; worst +2.8 ps at FF | open (R17 sign-off) |
 | Slew | 320 ps (Liberty) | not yet signed off | none over; worst 238.0 ps at SS | open (R17) |
 | Insertion delay at SS, from the clk_core port | clk_core 350 ps, divided clocks 420 ps | R16 tree stage: clk_core 289.3 to 323.9 ps | clk_core 262.5 to 330.4 ps; clk_half up to 315.8, clk_qtr up to 310.4 ps | open (R17) |
 | Skew at SS | 80 ps within each clock and across exchanging clocks | R16 tree stage: 34.6, 20.5, 29.9 ps within; 51.7 and 44.1 ps across | 67.9, 59.3, 39.9 ps; 46.0 and 37.5 ps | open (R17) |
@@ -134,13 +134,14 @@ Nothing stands in `signoff/pending`. What remains open or is weak:
 - R16's hold repair placed 15,635 buffers, 10,181 of them on scan inputs at the 20 ps
   margin. Measured on R16, the change from placement to extracted parasitics is under
   4.3 ps for 99% of the scan inputs, so the margin is now 10 ps and the ECO's FF rounds
-  repair the rest. R17 is the first build with it (4,051 hold buffers); whether its
-  routed hold closes with the ECO is not yet known.
-- The ECO stage ran all six rounds on R16: two routed (TT func: one cell, hold +0.9 to
-  +13.3 ps; FF func: 4 hold buffers, +2.2 to +10.4 ps; 0 markers each), and four had
-  nothing to repair (FF shift +10.5 ps, SS func setup +5.3 ps). A round that routes takes
-  35 to 55 minutes, most of it the router's pin access and first pass over the whole
-  block.
+  repair the rest. R17 placed 4,051 hold buffers and its ECO 221 more. Macro inputs take
+  2,549 of the 4,051, because the SRAM views ask for a flat 50 ps of hold at every input,
+  and they limit a further cut.
+- The ECO stage ran all six rounds on R17: two routed (FF func: 217 hold buffers, +0.1 to
+  +9.4 ps; FF shift: 4 buffers, +7.0 to +10.0 ps; 0 markers each), and four had nothing
+  to repair (SS func setup +6.1 ps). The FF func round first failed twice at pins
+  without access point near the new buffers; it now routes the nets of every cell within
+  1 um of a changed one again. A round that routes takes 25 to 30 minutes.
 - The block has 2.75 times the customer's estimate of 52,000 cells (143,142 after
   synthesis in R16). In R06's synthesis the FFT is 50,136 cells, the equalizer 39,171
   (27,430 of them in its four split complex multipliers), the rate buffer 22,058 (17,132
