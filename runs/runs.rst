@@ -147,13 +147,14 @@ are not measured before the clock tree and routing.
 
    * - R17
      - as R16; R16's stages to placement reused
-     - tree, hold (chain fix, one round at 10 ps), global route; structure and equiv
-       pass on the hold database
-     - -1.2 (global route, SS)
-     - -4.5 (global route)
-     - 4,051 hold buffers; +7.1 ps at FF on placement parasitics
+     - tree, hold (chain fix, one round at 10 ps), detailed route, ECO (six rounds, two
+       routed); structure and equiv pass on the hold database
+     - -1.2 (global route, SS); +6.1 after the ECO (flow view, extracted)
+     - -4.5 (global route); 0 after the ECO
+     - 4,051 hold buffers, 221 more in the ECO; FF func +9.4 ps, FF shift +10.0 ps after
+       the ECO (flow view, extracted)
      - 0
-     - not routed yet
+     - 0 router markers after routing and after each routed ECO round
      - 23,581 incl. macros (global route)
 
 R01 (model accuracy) and R05 (mutant survivors) are not flow runs. R07's and R08's tree figures
