@@ -4,7 +4,7 @@ source $::env(PROJECT_DIR)/flow/settings.tcl
 source $::env(PROJECT_DIR)/flow/backend_settings.tcl
 set_thread_count $thread_count
 
-read_db ../route/rugao_demod.odb
+read_db ../eco/rugao_demod.odb
 # The slow corner only; the views stage times each corner in a session of
 # its own and gives the fast corner's hold.
 set timing_corners {slow}
