@@ -7,7 +7,7 @@ beat to the LDPC decoder. It holds a 512-point radix-2^3 FFT, a symbol buffer, p
 tracking on clk_qtr, derotation and one-tap equalization, an SQPSK to 64-QAM soft
 demapper with DCM combining, and an LLR rate buffer, with nine SRAM macros.
 
-![Layout by unit, R16 placement](runs/units.png)
+![Layout by unit, R17 final database](runs/units.png)
 
 Status. The last build that was signed off is R15 (commit e79e567, SIGNOFF PASS with
 29 checks passed), on the RTL frozen at 4a26118. The RTL changed after that, for the rtl
