@@ -185,6 +185,27 @@ No round found a slew, capacitance or clock-pin slew miss. A round that routes t
 about 25 to 30 minutes however small its change, most of it the router's pin access and
 passes over the whole block.
 
+Final database and views
+------------------------
+
+The first final database of R17 held none of the ECO's cells: the final stage depended
+on the ECO's database in make but read the routed one. The fast model's session showed
+it, with FF func hold at +0.1 ps from clk_core to clk_qtr, the figure from before the
+ECO's FF func round. The stage now reads the ECO's database (380d35e), and the views
+then agree with the ECO's last figures. From the views stage, one corner a session, on
+the final database and its extraction, func mode as sign-off times it::
+
+  setup clk_core  to clk_core  WNS      6.1 ps  (SS)
+  hold  clk_core  to clk_qtr   WNS      9.4 ps  (FF)
+  hold  clk_core  to clk_core  WNS     10.0 ps  (FF)
+  clk_core  slow  registers  15224  insertion  229.3 to  273.0 ps, mean  251.5  skew  43.7 ps
+  clk_core  fast  registers  15224  insertion  151.3 to  193.4 ps, mean  170.0  skew  42.1 ps
+  clk_core and clk_half fast: skew  47.3 ps across both clocks
+
+The final stage took about 15 minutes and each model about 3 minutes with 12 threads.
+The abstract and the three models are committed under ``views`` (df5905b), generated
+by ``make views`` and copied by ``make release-views``.
+
 Open
 ----
 

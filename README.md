@@ -18,9 +18,11 @@ scan output port ([runs/r16_rebuild.rst](runs/r16_rebuild.rst)). R17 takes R16's
 to placement and rebuilds from the tree on with that fixed and one hold round at 10 ps:
 4,051 hold buffers in place of R16's 15,635, detailed routing with 0 markers, and an ECO
 whose FF rounds raised hold to +9.4 ps (func) and +10.0 ps (shift) with 0 markers after
-two fixes to the ECO's routing ([runs/r17_hold_fix.rst](runs/r17_hold_fix.rst)). R17's
-final database, views and sign-off run come next. Release 1.0 waits for a build that ends
-SIGNOFF PASS.
+two fixes to the ECO's routing ([runs/r17_hold_fix.rst](runs/r17_hold_fix.rst)). Its
+final database now carries the ECO's cells (the final stage read the routed database
+before 380d35e), and its abstract and timing models are committed under views/. R17's
+sign-off run (`make signoff SIGNOFF_ARGS=--record`) had not ended when this was written.
+Release 1.0 waits for a build that ends SIGNOFF PASS.
 
 ## RTL freeze
 
