@@ -21,8 +21,14 @@ whose FF rounds raised hold to +9.4 ps (func) and +10.0 ps (shift) with 0 marker
 two fixes to the ECO's routing ([runs/r17_hold_fix.rst](runs/r17_hold_fix.rst)). Its
 final database now carries the ECO's cells (the final stage read the routed database
 before 380d35e), and its abstract and timing models are committed under views/. R17's
-sign-off run (`make signoff SIGNOFF_ARGS=--record`) had not ended when this was written.
-Release 1.0 waits for a build that ends SIGNOFF PASS.
+sign-off run (`make signoff SIGNOFF_ARGS=--record`, started on df5905b) passed lock,
+rebuilt, size, structure, design, bench, placement, coverage, equiv, mutants, gatesim,
+grid, lvs, crossings, electrical, parasitics, corners, ir and macros, and failed slack on
+one item: hold in shift mode at FF, -3.7 ps on 6 of 33,579 endpoints (csr address inputs
+into registers on clk_half leaves), where the ECO's FF shift round had measured +10.0 ps.
+The project's clock tree check failed on clk_half skew (80.8 ps against 80 ps, counting
+two regfile macro clock pins). Both stand in signoff/pending. Release 1.0 waits for a
+build that ends SIGNOFF PASS.
 
 ## RTL freeze
 
@@ -114,7 +120,7 @@ of bf76a47, passed in 31 minutes (1,848 s) beside R16's ECO stage.
 
 ## Open items
 
-Nothing stands in `signoff/pending`. What remains open or is weak:
+Two misses of R17 stand in `signoff/pending` (see Status). What remains open or is weak:
 
 - No build of the current RTL is signed off. R16 fails structure and equiv (see
   Status); R17, with the fix and one hold round at 10 ps, rebuilds from the tree stage on
