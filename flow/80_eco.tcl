@@ -32,23 +32,47 @@ set db_out $::env(ECO_DB_OUT)
 file delete -force $db_out
 
 # Read the corner of this round
-# corners.tcl knows SS and FF. Clock-pin slew is judged at TT, so this stage
-# reads the typical Liberty views itself.
-if {$corner eq "typical"} {
-  set macro_masters {fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32 fakeram_256x128}
-  suppress_message STA 1212
-  define_corners typical
-  foreach vt {L R SL} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty -corner typical [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_TT_nldm_*.lib*]] 0]
+# The clock arc of ASAP7's ICG holds only when ENA + !ENA * SE, and OpenSTA
+# passes no edge through a gate whose SE is held at 1. In shift mode
+# test_mode holds it there, so R17's shift rounds left every register on
+# clk_half and clk_qtr untimed, and sign-off, which reads the arc without the
+# condition, found hold at -3.7 ps on csr inputs captured on clk_half. Each
+# round reads run-time copies of the SEQ views without it, as sign-off does.
+proc read_ungated {corner lib} {
+  set file [open $lib rb]
+  if {[string match *.gz $lib]} {
+    zlib push gunzip $file
+  }
+  set text [read $file]
+  close $file
+  set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
+  if {$count == 0} {
+    error "eco: no gated clock arc found in $lib"
+  }
+  set copy [file rootname [file tail [string map {.gz {}} $lib]]]_ungated.lib
+  set file [open $copy w]
+  puts -nonewline $file $text
+  close $file
+  puts "eco: $copy without the clock gate's arc condition ($count arcs)"
+  read_liberty -corner $corner $copy
+}
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32 fakeram_256x128}
+set process [dict get {slow SS typical TT fast FF} $corner]
+suppress_message STA 1212
+define_corners $corner
+foreach vt {L R SL} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    # Take the oldest release where the kit ships two (SIMPLE RVT FF), as the platform does
+    set lib [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib*]] 0]
+    if {$group eq "SEQ"} {
+      read_ungated $corner $lib
+    } else {
+      read_liberty -corner $corner $lib
     }
   }
-  foreach macro $macro_masters {
-    read_liberty -corner typical $platform_dir/lib/NLDM/$macro.lib
-  }
-} else {
-  set timing_corners [list $corner]
-  source $::env(PROJECT_DIR)/flow/corners.tcl
+}
+foreach macro $macro_masters {
+  read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
 }
 source $::env(PROJECT_DIR)/flow/reports.tcl
 source $platform_dir/setRC.tcl
