@@ -206,7 +206,47 @@ The final stage took about 15 minutes and each model about 3 minutes with 12 thr
 The abstract and the three models are committed under ``views`` (df5905b), generated
 by ``make views`` and copied by ``make release-views``.
 
+Sign-off
+--------
+
+``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` on df5905b, with the committed views
+and R17's final database. The checks that reported before the ECO ran again::
+
+  PASS  rebuilt      4 of 4 items passed, 1 s
+  PASS  structure    7 of 7 items passed, 112 s
+  PASS  equiv        6 of 6 items passed, 331 s
+  PASS  gatesim      22 of 22 items passed, 606 s
+  PASS  lvs          7 of 7 items passed, 1523 s
+  PASS  crossings    3 of 3 items passed, 1594 s
+  PASS  electrical   13 of 13 items passed, 1857 s
+  FAIL  slack        35 of 36 items passed, 1864 s
+          fail hold/shift/FF: -0.003683 ns (at least 0), csr_araddr[3] to u_csr/ar_addr_in[1]$_DFF_P_/D; 6 of 33579 endpoints miss, by 0.01471 ns in all
+  PASS  ir           2 of 2 items passed, 1949 s
+  PASS  clocks       16 of 16 items passed, 2524 s
+
+Setup is met in both modes at every corner (func SS +6.1 ps, u_fft stage 3 rotator).
+The six hold misses are csr address inputs, timed in shift mode against the mean
+scan_clk arrival (171.6 ps at FF) and captured by u_csr registers on a clk_half leaf
+(201.2 ps). The ECO's FF shift round had measured +10.0 ps over every endpoint. The
+difference is the clock gate: ASAP7's ICG passes its clock only under the condition
+ENA + !ENA * SE, and OpenSTA passes no edge through a gate whose SE is held at 1, as
+test_mode holds it in shift mode. In the ECO's shift rounds every register of clk_half
+and clk_qtr was therefore untimed. Sign-off reads the SEQ views with that condition
+removed. An openroad session on R17's final database with sign-off's FF parasitics gave
++10.01 ps with the kit's views and -3.68 ps with copies without the condition. The ECO
+now reads such copies (5eb61ed), and R17's ECO runs again.
+
+The project's clock tree check failed beside it on clk_half::
+
+  clk_half: 203 clock pins, insertion 250.3 to 331.1 ps, mean 274.5 ps
+  FAIL clk_half/skew: 80.8 ps, limit 80 ps
+
+It counts the clock pins of the two rate-buffer regfile macros, which hang on a
+register leaf through a buffer each and come last. Over the registers alone the views
+stage gives 33.9 ps at SS. Both misses stand in ``signoff/pending``.
+
 Open
 ----
 
-The final database, the views and the sign-off run follow the ECO.
+The ECO runs again with the timing fix of the sign-off section, and the final
+database, the views and sign-off follow it.

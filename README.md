@@ -25,10 +25,12 @@ sign-off run (`make signoff SIGNOFF_ARGS=--record`, started on df5905b) passed l
 rebuilt, size, structure, design, bench, placement, coverage, equiv, mutants, gatesim,
 grid, lvs, crossings, electrical, parasitics, corners, ir and macros, and failed slack on
 one item: hold in shift mode at FF, -3.7 ps on 6 of 33,579 endpoints (csr address inputs
-into registers on clk_half leaves), where the ECO's FF shift round had measured +10.0 ps.
-The project's clock tree check failed on clk_half skew (80.8 ps against 80 ps, counting
-two regfile macro clock pins). Both stand in signoff/pending. Release 1.0 waits for a
-build that ends SIGNOFF PASS.
+into registers on clk_half leaves). The ECO's shift rounds had not timed those registers
+at all, because OpenSTA passes no clock through ASAP7's clock gate while test_mode holds
+its SE at 1, and sign-off drops that arc condition. The ECO now reads the views without
+it (5eb61ed) and R17's ECO runs again. The project's clock tree check failed on clk_half
+skew (80.8 ps against 80 ps, counting two regfile macro clock pins). Both stand in
+signoff/pending. Release 1.0 waits for a build that ends SIGNOFF PASS.
 
 ## RTL freeze
 
