@@ -35,26 +35,9 @@ file mkdir $report_dir
 puts "reports: $name reading $db_file"
 read_db $db_file
 
-# Read the Liberty views of the corner
-# corners.tcl knows SS and FF only, so the TT views are read here as the views
-# stage reads them.
-if {$corner eq "typical"} {
-  set platform_dir $::env(FLOW_HOME)/platforms/asap7
-  set macro_masters {fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32 fakeram_256x128}
-  suppress_message STA 1212
-  define_corners typical
-  foreach vt {L R SL} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty -corner typical [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_TT_nldm_*.lib*]] 0]
-    }
-  }
-  foreach macro $macro_masters {
-    read_liberty -corner typical $platform_dir/lib/NLDM/$macro.lib
-  }
-} else {
-  set timing_corners [list $corner]
-  source $::env(PROJECT_DIR)/flow/corners.tcl
-}
+# Read the Liberty views of the corner as sign-off reads them
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+source $::env(PROJECT_DIR)/flow/signoff_views.tcl
 
 # Read the parasitics
 if {$parasitics eq "spef"} {
