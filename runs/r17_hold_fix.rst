@@ -210,7 +210,7 @@ Sign-off
 --------
 
 ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` on df5905b, with the committed views
-and R17's final database. The checks that reported before the ECO ran again::
+and R17's final database::
 
   PASS  rebuilt      4 of 4 items passed, 1 s
   PASS  structure    7 of 7 items passed, 112 s
@@ -223,6 +223,59 @@ and R17's final database. The checks that reported before the ECO ran again::
           fail hold/shift/FF: -0.003683 ns (at least 0), csr_araddr[3] to u_csr/ar_addr_in[1]$_DFF_P_/D; 6 of 33579 endpoints miss, by 0.01471 ns in all
   PASS  ir           2 of 2 items passed, 1949 s
   PASS  clocks       16 of 16 items passed, 2524 s
+  PASS  routing      5 of 5 items passed, 3604 s
+  SIGNOFF FAIL rugao_demod (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, levels, record
+
+The run took 60 minutes with 12 jobs. Its figures, which ``--record`` wrote to
+``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Setup, func
+     - +6.1 ps
+     - +165.6 ps
+     - +231.7 ps
+   * - Hold, func
+     - +26.0 ps
+     - +16.4 ps
+     - +9.4 ps
+   * - Setup, shift
+     - +751.4 ps
+     - +816.2 ps
+     - +850.4 ps
+   * - Hold, shift
+     - +16.0 ps
+     - +5.3 ps
+     - -3.7 ps
+
+Worst slack of each clock pair in func mode: setup at SS from the final stage (port
+budgets included), hold at FF from the views stage's fast session (register paths only,
+since the models are written without port delays), both on the final database and its
+extraction::
+
+  setup clk_core  to clk_core  WNS      6.1 ps      hold  clk_core  to clk_core  WNS     10.0 ps
+  setup clk_core  to clk_half  WNS    160.6 ps      hold  clk_core  to clk_half  WNS     18.8 ps
+  setup clk_core  to clk_qtr   WNS    332.9 ps      hold  clk_core  to clk_qtr   WNS      9.4 ps
+  setup clk_half  to clk_core  WNS     49.5 ps      hold  clk_half  to clk_core  WNS     10.3 ps
+  setup clk_half  to clk_half  WNS    504.1 ps      hold  clk_half  to clk_half  WNS     10.4 ps
+  setup clk_half  to clk_qtr   WNS   1695.5 ps      hold  clk_half  to clk_qtr   WNS     15.8 ps
+  setup clk_qtr   to clk_core  WNS    382.2 ps      hold  clk_qtr   to clk_core  WNS     11.1 ps
+  setup clk_qtr   to clk_half  WNS   1696.0 ps      hold  clk_qtr   to clk_half  WNS     18.2 ps
+  setup clk_qtr   to clk_qtr   WNS   1234.1 ps      hold  clk_qtr   to clk_qtr   WNS     11.4 ps
+
+The worst setup path runs from ``u_fft/g_stage[3].u_stage/u_butterfly/sum_im[5]`` to
+``u_fft/g_stage[3].u_stage/g_twiddle.u_rotator_upper/im_cos_low[14]`` (the stage 3
+twiddle rotator), and the worst hold path of the run is the shift-mode port path above.
+
+Power at the workload's activity is 129.8 mW (macros 64.4 mW, clock 13.3 mW, leakage
+1.3 mW), static drop 0.98% on VDD and 0.74% on VSS, 658.6 mm of wire with 1,494,464
+vias, drc 0 violations beside 92,081 markers of the stock rule classes, clock-pin slew
+43.5 ps at TT and port-register skew 17.7 ps at most.
 
 Setup is met in both modes at every corner (func SS +6.1 ps, u_fft stage 3 rotator).
 The six hold misses are csr address inputs, timed in shift mode against the mean
@@ -248,5 +301,10 @@ stage gives 33.9 ps at SS. Both misses stand in ``signoff/pending``.
 Open
 ----
 
-The ECO runs again with the timing fix of the sign-off section, and the final
-database, the views and sign-off follow it.
+R17's ECO runs again with the views that time the clock gates in shift mode (8 threads,
+beside the sign-off run), to be followed by the final database, the views and sign-off.
+The project's checks ran in part on R17's final database: cells and pilot loop passed,
+the four-state run of the RTL passed, and the clock tree check failed as above. The
+four-state run of the final netlist, the scan shift, the model check and ``make
+reports`` did not run on it, because make stopped at the clock tree check and the rest
+was stopped to free the machine for the ECO.

@@ -147,15 +147,15 @@ are not measured before the clock tree and routing.
 
    * - R17
      - as R16; R16's stages to placement reused
-     - tree, hold (chain fix, one round at 10 ps), detailed route, ECO (six rounds, two
-       routed); structure and equiv pass on the hold database
-     - -1.2 (global route, SS); +6.1 after the ECO (flow view, extracted)
-     - -4.5 (global route); 0 after the ECO
-     - 4,051 hold buffers, 221 more in the ECO; FF func +9.4 ps, FF shift +10.0 ps after
-       the ECO (flow view, extracted)
+     - every stage to GDS, views and sign-off: SIGNOFF FAIL, 29 checks passed, slack failed
+       on hold in shift mode at FF (clock gates untimed in the ECO's shift view)
+     - +6.1 (sign-off, SS)
      - 0
-     - 0 router markers after routing and after each routed ECO round
-     - 23,581 incl. macros (global route)
+     - 4,051 hold buffers, 221 more in the ECO; sign-off func +9.4 ps at FF, shift -3.7 ps
+       at FF on 6 endpoints
+     - 0
+     - 0 router markers; drc 0 violations
+     - 19,622 cells and 3,792 macros (sign-off)
 
 R01 (model accuracy) and R05 (mutant survivors) are not flow runs. R07's and R08's tree figures
 are in their records; R08a and R08b are clock-tree variants that R08c replaced.

@@ -21,16 +21,16 @@ whose FF rounds raised hold to +9.4 ps (func) and +10.0 ps (shift) with 0 marker
 two fixes to the ECO's routing ([runs/r17_hold_fix.rst](runs/r17_hold_fix.rst)). Its
 final database now carries the ECO's cells (the final stage read the routed database
 before 380d35e), and its abstract and timing models are committed under views/. R17's
-sign-off run (`make signoff SIGNOFF_ARGS=--record`, started on df5905b) passed lock,
-rebuilt, size, structure, design, bench, placement, coverage, equiv, mutants, gatesim,
-grid, lvs, crossings, electrical, parasitics, corners, ir and macros, and failed slack on
-one item: hold in shift mode at FF, -3.7 ps on 6 of 33,579 endpoints (csr address inputs
-into registers on clk_half leaves). The ECO's shift rounds had not timed those registers
-at all, because OpenSTA passes no clock through ASAP7's clock gate while test_mode holds
-its SE at 1, and sign-off drops that arc condition. The ECO now reads the views without
-it (5eb61ed) and R17's ECO runs again. The project's clock tree check failed on clk_half
-skew (80.8 ps against 80 ps, counting two regfile macro clock pins). Both stand in
-signoff/pending. Release 1.0 waits for a build that ends SIGNOFF PASS.
+sign-off run (`make signoff SIGNOFF_ARGS=--record` on df5905b) ended SIGNOFF FAIL with
+29 checks passed and one failed: slack, on hold in shift mode at FF, -3.7 ps on 6 of
+33,579 endpoints (csr address inputs into registers on clk_half leaves). The ECO's shift
+rounds had not timed those registers at all, because OpenSTA passes no clock through
+ASAP7's clock gate while test_mode holds its SE at 1, and sign-off drops that arc
+condition. The ECO and the reports now read the views without it (5eb61ed, d33e304), and
+the flow's timing of R17's final database then shows the same -3.7 ps. The project's
+clock tree check failed on clk_half skew (80.8 ps against 80 ps, counting two regfile
+macro clock pins). Both stand in signoff/pending. Release 1.0 waits for a build that ends
+SIGNOFF PASS.
 
 ## RTL freeze
 
@@ -48,34 +48,34 @@ The freeze before it was 4a26118 ("Enable no rate-buffer regfile port in reset")
 ## Targets
 
 Each figure names the run that gave it; the runs are in [runs/runs.rst](runs/runs.rst)
-with a record of each. The first measured column is the current RTL (ed5c151) and flow,
-the second R15, the last signed-off build (RTL 4a26118, 148,660 cells with every register
-kept). Where the current RTL has no figure yet, the check needs a build that passes
-structure and equiv (R17).
+with a record of each. The first measured column is R17, the current RTL (ed5c151), from
+its sign-off run (`make signoff SIGNOFF_ARGS=--record` on df5905b, SIGNOFF FAIL on one
+slack item) and the project's checks on the same final database. The second is R15, the
+last signed-off build (RTL 4a26118, 148,660 cells with every register kept).
 
-| Target | Limit | Current RTL | R15 (signed off) | Status |
+| Target | Limit | R17 (current RTL) | R15 (signed off) | Status |
 |---|---|---|---|---|
-| Symbol latency, first sample to last LLR | at most 880 core cycles, the same for every symbol | 876 for SQPSK, QPSK, 16-QAM and 64-QAM, spread 0 (bench, `make reports` latency) | 876, spread 0 | met |
+| Symbol latency, first sample to last LLR | at most 880 core cycles, the same for every symbol | 876 for SQPSK, QPSK, 16-QAM and 64-QAM, spread 0 (bench under sign-off; `make reports` latency on R16) | 876, spread 0 | met |
 | Sustained 64-QAM throughput | one symbol per 256 cycles, 2,016 LLRs | 256 cycles, 2,016 LLRs (bench, workload) | same | met |
-| Pilot loop, last pilot read to first corrected bin | at most 12 clk_qtr cycles | 41 core cycles, 11 clk_qtr cycles (RTL bench) | same | met |
-| Coverage | 90% of lines and branches | 99.4% and 98.7% (`signoff --only mutants,coverage`) | 99.4% and 98.7% | met |
+| Pilot loop, last pilot read to first corrected bin | at most 12 clk_qtr cycles | 41 core cycles, 11 clk_qtr cycles (`make check-pilot-loop`, R17 build) | same | met |
+| Coverage | 90% of lines and branches | 99.4% and 98.7% | 99.4% and 98.7% | met |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (survivor 96 is new and cannot be caught, R16 record) | 27 of 30, 18 of 20 | met |
-| RTL against the final netlist | every compare point | passes with no `[[retimed]]` entry; 387 of 50,279 points rest on random runs (synthesized netlist of ed5c151) | passed with 13 registers under `[[retimed]]`; 430 of 51,040 on random runs | met, not a full proof |
-| Final netlist against the synthesized one (equiv), netlist structure | every point; no fighting drivers | fail in R16: 12 registers, one macro input, 15 scan_out nets (chain stitching); pass on R17's hold database after the fix (5c8b1b5) | passed | open (R17 final) |
-| Setup, both modes, SS / TT / FF, 5% OCV, 30 ps uncertainty, extracted | 0 ps slack | R17 after the ECO, the flow's own timing: func +6.1 ps at SS, +165.3 at TT, +231.9 at FF; shift +751.4 at SS | met everywhere; func clk_core +10.8 ps at SS | open (R17 sign-off) |
-| Hold, both modes, SS / TT / FF | 0 ps slack | R17 after the ECO, the flow's own timing on extracted parasitics: FF func +9.4, FF shift +10.0, TT func +9.0, TT shift +7.5, SS +26.0 ps or more. Hold buffers 4,051 at the hold stage and 221 in the ECO (R16: 15,635) | met everywhere; worst +2.8 ps at FF | open (R17 sign-off) |
-| Slew | 320 ps (Liberty) | not yet signed off | none over; worst 238.0 ps at SS | open (R17) |
-| Insertion delay at SS, from the clk_core port | clk_core 350 ps, divided clocks 420 ps | R16 tree stage: clk_core 289.3 to 323.9 ps | clk_core 262.5 to 330.4 ps; clk_half up to 315.8, clk_qtr up to 310.4 ps | open (R17) |
-| Skew at SS | 80 ps within each clock and across exchanging clocks | R16 tree stage: 34.6, 20.5, 29.9 ps within; 51.7 and 44.1 ps across | 67.9, 59.3, 39.9 ps; 46.0 and 37.5 ps | open (R17) |
-| Clock-pin slew at TT | 60 ps | R16 ECO: no clock pin over 55 ps on the routed database | 48.7 ps worst | open (R17) |
-| Cells | customer estimate 52,000; sign-off limit 104,000, logic up to 1.5 times | 143,142 after synthesis (R16, sign-off size check passed) | 148,660 | over the estimate; within sign-off's 156,000 |
-| SLVT share | at most 35% of cells | 0.6% at placement (R16) | 1.5% of 171,405 cells | met |
-| Starting utilization and outline | 54%, 2:1, long side west to east; die at most 45,721 um2 | 54.3% after scan, core 289.44 x 144.72 um, die 293.76 x 149.04 um = 43,782 um2 (R16) | 53.7%, die 45,720.5 um2 | met |
+| RTL against the final netlist | every compare point | rtl 7 of 7 with no `[[retimed]]` entry; 387 of 50,279 points rest on random runs (counted on the synthesized netlist of ed5c151) | passed with 13 registers under `[[retimed]]`; 430 of 51,040 on random runs | met, not a full proof |
+| Final netlist against the synthesized one (equiv), netlist structure | every point; no fighting drivers | equiv 6 of 6, structure 7 of 7 | passed | met |
+| Setup, both modes, SS / TT / FF, 5% OCV, 30 ps uncertainty, extracted | 0 ps slack | func +6.1 ps at SS, +165.6 at TT, +231.7 at FF; shift +751.4 ps or more | met everywhere; func clk_core +10.8 ps at SS | met |
+| Hold, both modes, SS / TT / FF | 0 ps slack | func +26.0 ps at SS, +16.4 at TT, +9.4 at FF; shift +16.0, +5.3 and -3.7 ps (6 csr input endpoints at FF). Hold buffers: 4,051 at the hold stage and 221 in the ECO (R16: 15,635) | met everywhere; worst +2.8 ps at FF | open: shift FF (signoff/pending) |
+| Slew, capacitance | 320 ps, Liberty limits | no pin over; worst slew 223 ps at SS, worst load 13.7 fF (limit 23.0) | none over; worst 238.0 ps at SS | met |
+| Insertion delay at SS, from the clk_core port | clk_core 350 ps, divided clocks 420 ps | clk_core up to 306.3 ps, clk_half 331.1, clk_qtr 282.6 (`make check-clock-tree`, macro clock pins included) | clk_core 262.5 to 330.4 ps; clk_half up to 315.8, clk_qtr up to 310.4 ps | met |
+| Skew at SS | 80 ps within each clock and across exchanging clocks | 57.8, 80.8 and 31.0 ps within; 73.3 and 36.7 ps across (same check). clk_half's 80.8 ps counts two regfile macro clock pins; its registers alone span 33.9 ps | 67.9, 59.3, 39.9 ps; 46.0 and 37.5 ps | open: clk_half (signoff/pending) |
+| Clock-pin slew at TT | 60 ps | 43.5 ps worst | 48.7 ps worst | met |
+| Cells | customer estimate 52,000; sign-off limit 104,000, logic up to 1.5 times | 143,133 after synthesis, 132,855 logic cells; 150,012 placed | 148,660 | over the estimate; within sign-off's limits |
+| SLVT share | at most 35% of cells | 1.6% of 150,012 cells (final database) | 1.5% of 171,405 cells | met |
+| Starting utilization and outline | 54%, 2:1, long side west to east; die at most 45,721 um2 | 53.8% after scan, core 289.44 x 144.72 um, die 293.76 x 149.04 um = 43,782 um2 | 53.7%, die 45,720.5 um2 | met |
 | Floorplan and scan rules | pins, macros, keep-outs, 16 chains, layers | 64 of 64 checks (CI dry run on 4d6e130) | 64 of 64 | met |
-| Global route overflow, router markers | 0 | 0 congested gcells, 0 markers after routing and after the ECO's first round (R16) | 0, 0 | met |
-| Four-state runs | no control output unknown after reset | RTL: 19 control outputs known from the end of reset (`make check-xprop-rtl`); final netlist not yet | final netlist: 19 known | open (R17) |
-| Static IR drop | 2.5% per rail at the workload's power | not yet signed off | 0.84% VDD, 0.73% VSS at TT | open (R17) |
-| Sign-off | SIGNOFF PASS | R16 fails structure and equiv (partial run on the routed database) | SIGNOFF PASS, 29 checks | open (R17) |
+| Global route overflow, router markers, DRC | 0 | 0 congested gcells; 0 router markers after routing and after each routed ECO round; drc 0 violations (92,081 markers of the stock classes) | 0, 0 | met |
+| Four-state runs | no control output unknown after reset | RTL: 19 control outputs known from the end of reset (`make check-xprop-rtl`, R17 build); final netlist not run on R17 | final netlist: 19 known | open |
+| Static IR drop | 2.5% per rail at the workload's power | 0.98% VDD, 0.74% VSS at 129.8 mW | 0.84% VDD, 0.73% VSS at TT | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 checks passed, slack failed on hold/shift/FF | SIGNOFF PASS, 29 checks | open |
 
 FFT_W is 12. The model's accuracy study gives error-free 64-QAM decisions from FFT_W 12
 up, and not at 11; every width gives more cells than the estimate, so 12 also comes
