@@ -139,8 +139,10 @@ Coverage on the current RTL
 ---------------------------
 
 The RTL changed at ed5c151 (registers sized to their value ranges). The rows were run
-again on it as follows. Run R16 is the clean rebuild of that RTL, which did
-not reach sign-off: its routed database fails structure and equiv.
+again on it as follows. Run R16 is the clean rebuild of that RTL, whose routed database
+failed structure and equiv. Run R17 rebuilt it from the tree on with that fixed and
+reached sign-off, which passed 29 checks and failed slack on one item (hold in shift
+mode at FF).
 
 .. list-table::
    :header-rows: 1
@@ -150,19 +152,21 @@ not reach sign-off: its routed database fails structure and equiv.
      - Run on ed5c151
      - Result
    * - R1, R2, R3, R5, R6, R9, R10, R14, R15, R16
-     - The bench under sign-off (``signoff run --only design,bench``), every test
-     - 14 of 14 items passed; latency 876 cycles for every modulation, spread 0
+     - The bench under sign-off (run R17's full sign-off run), every test, and the same
+       tests on R17's final netlist (gatesim)
+     - 14 of 14 bench items and 22 of 22 gatesim items passed; latency 876 cycles for
+       every modulation, spread 0
    * - R4
      - test=reset_core in the bench; the four-state run of the RTL (``make
        check-xprop-rtl``)
-     - passed; 19 control outputs known from the end of reset. The run of the final
-       netlist waits for a build that passes sign-off
+     - passed on the RTL and on R17's final netlist; 19 control outputs known from the
+       end of reset
    * - R7
      - Scan shift through every chain (``make check-scan``)
      - not run on the current RTL: it needs the final database
    * - R8
-     - Sign-off ir check
-     - not run on the current RTL: it needs the final database
+     - Sign-off ir check (run R17)
+     - passed; 0.98% on VDD and 0.74% on VSS at 129.8 mW
    * - R11
      - Floorplan check of the CI dry run on 4d6e130 (the floorplan of run R16)
      - 64 of 64 checks passed
@@ -171,4 +175,4 @@ not reach sign-off: its routed database fails structure and equiv.
      - not run again: the model and FFT_W did not change
    * - R13
      - FFT unit bench (``tests/unit/run_fft.sh``); synthesis cell count
-     - passed; 143,142 cells (run R16)
+     - passed; 143,133 cells and nine macros after synthesis (runs R16 and R17)

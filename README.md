@@ -73,7 +73,7 @@ last signed-off build (RTL 4a26118, 148,660 cells with every register kept).
 | Starting utilization and outline | 54%, 2:1, long side west to east; die at most 45,721 um2 | 53.8% after scan, core 289.44 x 144.72 um, die 293.76 x 149.04 um = 43,782 um2 | 53.7%, die 45,720.5 um2 | met |
 | Floorplan and scan rules | pins, macros, keep-outs, 16 chains, layers | 64 of 64 checks (CI dry run on 4d6e130) | 64 of 64 | met |
 | Global route overflow, router markers, DRC | 0 | 0 congested gcells; 0 router markers after routing and after each routed ECO round; drc 0 violations (92,081 markers of the stock classes) | 0, 0 | met |
-| Four-state runs | no control output unknown after reset | RTL: 19 control outputs known from the end of reset (`make check-xprop-rtl`, R17 build); final netlist not run on R17 | final netlist: 19 known | open |
+| Four-state runs | no control output unknown after reset | RTL and R17's final netlist: 19 control outputs known from the end of reset, 502 cycles each (`make check-xprop-rtl`, `make check-xprop`) | final netlist: 19 known | met |
 | Static IR drop | 2.5% per rail at the workload's power | 0.98% VDD, 0.74% VSS at 129.8 mW | 0.84% VDD, 0.73% VSS at TT | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 checks passed, slack failed on hold/shift/FF | SIGNOFF PASS, 29 checks | open |
 
