@@ -162,8 +162,8 @@ mode at FF).
      - passed on the RTL and on R17's final netlist; 19 control outputs known from the
        end of reset
    * - R7
-     - Scan shift through every chain (``make check-scan``)
-     - not run on the current RTL: it needs the final database
+     - Scan shift through every chain (``make check-scan``) on R17's final database
+     - passed; 16 chains (15 of 1,030 flops and one of 1,018), every bit out
    * - R8
      - Sign-off ir check (run R17)
      - passed; 0.98% on VDD and 0.74% on VSS at 129.8 mW
