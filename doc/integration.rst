@@ -30,6 +30,14 @@ builds from the final database and ``make release-views`` copies into ``views``.
      - ``build/flow/final/views`` and ``build/flow/final``
      - Kept in the build, for flat timing of the chip
 
+The timing models are written in functional mode, one corner a session, without the
+block's input drive and port delays. ``make check-model`` times their port paths with
+the port budgets below and compares them with flat timing of the final database. On R17
+the models' setup slack lay within 46 ps of flat timing at SS (29 ps at FF), and their
+hold slack was 4 to 40 ps better than flat at every corner, because a model holds no
+on-chip variation inside the block. Keep that much hold margin at the block's ports, or
+time the block flat from its netlist and parasitics.
+
 Outline and pins
 ----------------
 

@@ -206,6 +206,33 @@ The final stage took about 15 minutes and each model about 3 minutes with 12 thr
 The abstract and the three models are committed under ``views`` (df5905b), generated
 by ``make views`` and copied by ``make release-views``.
 
+The integrator check (``make check-model``) timed the 601 port paths of each model in a
+top that holds one instance of the block, with the port budgets of the specification,
+against flat timing of the final database and its extraction in the same corner. It
+passed at every corner within its 50 ps tolerance. Model slack minus flat slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (302 paths)
+     - Hold (299 paths)
+   * - SS
+     - -46.2 to +45.2 ps
+     - +8.6 to +40.3 ps
+   * - TT
+     - -33.0 to +35.1 ps
+     - +6.0 to +30.4 ps
+   * - FF
+     - -25.5 to +29.0 ps
+     - +4.2 to +25.0 ps
+
+The model holds no on-chip variation inside the block and no clock reconvergence credit,
+so its hold slack at the ports is 4 to 40 ps better than flat timing. A top that relies
+on the models must keep that much hold margin at the block's ports or time them flat.
+``make check-model-fault`` drops llr_tvalid's arc from the slow model and fails, as it
+must (run on R16's final database).
+
 Sign-off
 --------
 
@@ -304,7 +331,5 @@ Open
 R17's ECO runs again with the views that time the clock gates in shift mode (8 threads,
 beside the sign-off run), to be followed by the final database, the views and sign-off.
 The project's checks ran in part on R17's final database: cells and pilot loop passed,
-the four-state run of the RTL passed, and the clock tree check failed as above. The
-four-state run of the final netlist, the scan shift, the model check and ``make
-reports`` did not run on it, because make stopped at the clock tree check and the rest
-was stopped to free the machine for the ECO.
+the four-state runs of the RTL and of the final netlist passed, the scan shift of all 16
+chains passed, the model check passed, and the clock tree check failed as above.
