@@ -124,10 +124,19 @@ of bf76a47, passed in 31 minutes (1,848 s) beside R16's ECO stage.
 
 Two misses of R17 stand in `signoff/pending` (see Status). What remains open or is weak:
 
-- No build of the current RTL is signed off. R16 fails structure and equiv (see
-  Status); R17, with the fix and one hold round at 10 ps, rebuilds from the tree stage on
-  and must then pass `make signoff` with `SIGNOFF_ARGS=--record`. The README's figures
-  for the current RTL come from R16's stages and trials until then.
+- No build of the current RTL is signed off. R17's sign-off failed one slack item (hold
+  in shift mode at FF, -3.7 ps), whose cause is fixed in the ECO (5eb61ed). The ECO, the
+  final stage, the views and `make signoff SIGNOFF_ARGS=--record` must run again on R17;
+  the committed views and runs/signoff.csv are R17's and change with that run.
+- The clk_half skew of the project's clock tree check, 80.8 ps against 80 ps, comes from
+  the two rate-buffer regfile macros, whose clock pins hang on a register leaf through a
+  buffer each and arrive 47 ps after the latest clk_half register. Sign-off's clocks
+  check, which judges registers and port registers, passed.
+- The ECO stage and flow/signoff_views.tcl hold the same code that reads the SEQ views
+  without the clock gate's arc condition. The ECO keeps its copy until its next change,
+  because a change to the stage's script makes it run again.
+- The ECO stage ran with 8 threads in R17's last ECO run, beside the sign-off run, and
+  with 12 in the others; the router's result depends on the thread count.
 - The rtl check leaves 387 of 50,279 compare points to 20,000 random cycles with no
   difference (run on the synthesized netlist of ed5c151). Every one is restructured
   arithmetic: the pilot loop's multiply-accumulate and divider datapath (150 points in
