@@ -304,9 +304,10 @@ clock's jitter at the pin must fit within those figures.
      - 27.9 ps, 44.5 ps
      - 80 ps
 
-The views stage writes these figures for each corner (``clock_tree_slow.rpt``,
+The figures are taken from the pin itself, without the BUFx4 driver that the block's
+SDC assumes there, which adds about 19 ps. The views stage writes them for each corner (``clock_tree_slow.rpt``,
 ``clock_tree_typical.rpt`` and ``clock_tree_fast.rpt`` in the final folder), and ``make
-reports`` writes them again under ``build/reports``. The tree stage's estimate on
+reports`` writes them with the driver under ``build/reports``. The tree stage's estimate on
 placement parasitics was about 60 ps higher at SS (R16: clk_core 289.3 to 323.9 ps).
 
 Balance your tree so that the clock reaches the neighbours' port registers together with

@@ -325,11 +325,42 @@ It counts the clock pins of the two rate-buffer regfile macros, which hang on a
 register leaf through a buffer each and come last. Over the registers alone the views
 stage gives 33.9 ps at SS. Both misses stand in ``signoff/pending``.
 
+Reports
+-------
+
+``make reports`` on R17's final database and its extraction (d33e304's report script,
+which reads the SEQ views as sign-off does) gave every mode and corner's worst slack as
+sign-off's slack check did (func FF hold +9.4 ps, shift SS/TT/FF hold +16.0, +5.2 and
+-3.7 ps)::
+
+  rugao_demod timing, shift mode, fast corner (FF)
+  setup scan_clk  to scan_clk  WNS   5754.3 ps  TNS        0.0 ps  failing 0
+  hold  scan_clk  to scan_clk  WNS     -3.7 ps  TNS      -14.7 ps  failing 6
+
+  rugao_demod clock tree, func mode, slow corner (SS)
+  clk_core  slow  registers  15224  insertion  248.4 to  292.1 ps, mean  270.6  skew  43.7 ps
+  clk_half  slow  registers    201  insertion  250.3 to  284.2 ps, mean  274.0  skew  33.9 ps
+  clk_qtr   slow  registers   1043  insertion  251.5 to  282.6 ps, mean  267.7  skew  31.0 ps
+
+  Modulation  Symbols    Min    Max  Spread
+  SQPSK            20    876    876       0
+  QPSK             68    876    876       0
+  16-QAM           71    876    876       0
+  64-QAM          100    876    876       0
+  Clock        Cycles  Limit
+  clk_core         41      -
+  clk_qtr          11     12
+
+The clock figures count the SDC's BUFx4 driver at the clk_core pin, about 19 ps more
+than the views stage's figures, which are written without it.
+
 Open
 ----
 
-R17's ECO runs again with the views that time the clock gates in shift mode (8 threads,
-beside the sign-off run), to be followed by the final database, the views and sign-off.
+R17's ECO runs again with the views that time the clock gates in shift mode (8 threads):
+its FF func round placed the same 217 hold buffers, and its FF shift round found the
+-3.7 ps of sign-off and placed 50 hold buffers. The final database, the views and
+sign-off follow it.
 The project's checks ran in part on R17's final database: cells and pilot loop passed,
 the four-state runs of the RTL and of the final netlist passed, the scan shift of all 16
 chains passed, the model check passed, and the clock tree check failed as above.
