@@ -308,7 +308,8 @@ The figures are taken from the pin itself, without the BUFx4 driver that the blo
 SDC assumes there, which adds about 19 ps. The views stage writes them for each corner (``clock_tree_slow.rpt``,
 ``clock_tree_typical.rpt`` and ``clock_tree_fast.rpt`` in the final folder), and ``make
 reports`` writes them with the driver under ``build/reports``. The tree stage's estimate on
-placement parasitics was about 60 ps higher at SS (R16: clk_core 289.3 to 323.9 ps).
+placement parasitics, with the driver, was about 35 ps higher at SS (R16: clk_core 289.3
+to 323.9 ps, against 248.4 to 292.1 ps routed and extracted in R17).
 
 Balance your tree so that the clock reaches the neighbours' port registers together with
 the mean arrival at the block's registers. In practice, give the block's clk_core pin the
