@@ -99,7 +99,7 @@ report_clock_pairs eco_$round timing_before_$round.rpt
 # corner's margin, slew and capacitance, and at TT the clock-pin slew.
 set hold_margin [dict get $eco_hold_margin $corner]
 proc count_misses {} {
-  global corner round hold_margin eco_setup_margin eco_clock_slew clock_pins_over macro_masters
+  global corner round hold_margin eco_setup_margin eco_clock_slew clock_pins_over macro_masters late_macro_pins
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set slew [sta::max_slew_violation_count]
@@ -115,8 +115,76 @@ proc count_misses {} {
   }
   puts [format "eco: %s worst setup %.1f ps, worst hold %.1f ps (margin %s), %d slew and %d capacitance violations, %d clock pins over %s ps" \
     $round $setup $hold $hold_margin $slew $capacitance [llength $clock_pins_over] $eco_clock_slew]
+  set late_macro_pins [late_macro_clock_pins]
   return [dict create setup [expr {$setup < $eco_setup_margin}] hold [expr {$hold < $hold_margin}] \
-    electrical [expr {$slew + $capacitance > 0}] clock [expr {[llength $clock_pins_over] > 0}]]
+    electrical [expr {$slew + $capacitance > 0}] clock [expr {[llength $clock_pins_over] > 0}] \
+    macro_clock [expr {[llength $late_macro_pins] > 0}]]
+}
+
+# Find the macro clock pins that arrive late
+# At TT, each macro clock pin's late rising arrival is compared with the latest
+# register clock pin of the same clock (clock gates are part of the tree). A pin
+# later by more than eco_macro_clock_lead is returned with the driver of its
+# own buffer's input, when that buffer serves the pin alone.
+proc clock_arrivals {pin} {
+  set arrivals {}
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} continue
+    set time [expr {[sta::time_sta_ui [$path arrival]] - [sta::time_sta_ui [[sta::find_clock $clock] time rise]]}]
+    if {![dict exists $arrivals $clock] || $time > [dict get $arrivals $clock]} {
+      dict set arrivals $clock $time
+    }
+  }
+  $paths finish
+  return $arrivals
+}
+proc late_macro_clock_pins {} {
+  global corner macro_masters eco_macro_clock_lead
+  if {$corner ne "typical"} {
+    return {}
+  }
+  set latest {}
+  set macro_pins {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set master [get_name [[$pin instance] cell]]
+    if {[string match ICG* $master]} continue
+    if {$master in $macro_masters} {
+      lappend macro_pins $pin
+      continue
+    }
+    dict for {clock time} [clock_arrivals $pin] {
+      if {![dict exists $latest $clock] || $time > [dict get $latest $clock]} {
+        dict set latest $clock $time
+      }
+    }
+  }
+  set late {}
+  foreach pin $macro_pins {
+    dict for {clock time} [clock_arrivals $pin] {
+      if {![dict exists $latest $clock]} continue
+      set lead [expr {$time - [dict get $latest $clock]}]
+      if {$lead <= $eco_macro_clock_lead} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      set buffer ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set buffer [$other getInst]
+        }
+      }
+      if {$buffer eq "" || [llength [[$iterm getNet] getITerms]] != 2 || ![[$buffer getMaster] isCore]} {
+        puts [format "eco: macro clock pin %s %.1f ps after %s's latest register, but has no buffer of its own" \
+          [sta::get_full_name $pin] $lead $clock]
+        continue
+      }
+      puts [format "eco: macro clock pin %s %.1f ps after %s's latest register at %.1f ps" \
+        [sta::get_full_name $pin] $lead $clock [dict get $latest $clock]]
+      lappend late $buffer
+    }
+  }
+  return [lsort -unique $late]
 }
 set misses [count_misses]
 
@@ -207,6 +275,30 @@ if {[dict get $misses clock]} {
       $inst setPlacementStatus PLACED
     }
     puts "eco: leaf $name split, [llength $near] and [llength $far] sinks"
+  }
+}
+
+# Hang each late macro clock pin one level nearer the root
+# The pin's own buffer leaves its register leaf and takes the leaf buffer's
+# input net, one tree level up; it keeps its place beside the macro. Both nets
+# are routed again below, since their terminals changed.
+if {[dict get $misses macro_clock]} {
+  foreach buffer $late_macro_pins {
+    set input [$buffer findITerm A]
+    set leaf_net [$input getNet]
+    set leaf_buffer ""
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf_buffer [$iterm getInst]
+      }
+    }
+    if {$leaf_buffer eq "" || [$leaf_buffer findITerm A] eq "NULL" || [[$leaf_buffer findITerm A] getNet] eq "NULL"} {
+      error "eco: [$buffer getName] hangs on [$leaf_net getName], whose driver is no buffer"
+    }
+    set upper_net [[$leaf_buffer findITerm A] getNet]
+    $input disconnect
+    $input connect $upper_net
+    puts "eco: [$buffer getName] moved from [$leaf_net getName] to [$upper_net getName]"
   }
 }
 
