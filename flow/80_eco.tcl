@@ -57,6 +57,14 @@ proc read_ungated {corner lib} {
   read_liberty -corner $corner $copy
 }
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32 fakeram_256x128}
+# A macro clock pin that arrives later than every register clock pin of its
+# clock by more than this, in ps at TT, is hung one level nearer the root of
+# the tree. The tree stage hangs each macro clock pin through a buffer of its
+# own from the nearest register leaf; on R17's routed database the two LLR
+# regfiles' read clocks came 45 ps after clk_half's latest register at SS and
+# set the clock's skew at 80.8 ps against the specification's 80. It is set
+# here, not with the other stages' settings, which the tree stage reads.
+set eco_macro_clock_lead 20.0
 set process [dict get {slow SS typical TT fast FF} $corner]
 suppress_message STA 1212
 define_corners $corner

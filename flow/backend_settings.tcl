@@ -78,10 +78,3 @@ set eco_hold_margin {slow 5 typical 5 fast 10}
 set eco_setup_margin 0
 # Clock-pin slew at TT above which a leaf is split, in ps, under sign-off's 60
 set eco_clock_slew 55.0
-# A macro clock pin that arrives later than every register clock pin of its
-# clock by more than this, in ps at TT, is hung one level nearer the root of
-# the tree. The tree stage hangs each macro clock pin through a buffer of its
-# own from the nearest register leaf; on R17's routed database the two LLR
-# regfiles' read clocks came 45 ps after clk_half's latest register at SS and
-# set the clock's skew at 80.8 ps against the specification's 80.
-set eco_macro_clock_lead 20.0
