@@ -246,11 +246,14 @@ on the cycles that the phase strobes mark) for the port budgets to hold.
 The tree is built from the clk_core pin. The mux, both gates and the root buffer sit just
 inside the south edge, and one tree balanced from the mux output serves all three
 functional clocks, with the gates as sinks of the clk_core tree. The SRAM clock pins hang
-on the nearest register leaf of their clock, each through a buffer of its own. The block
+on the nearest register leaf of their clock, each through a buffer of its own; the timing
+ECO hangs a pin that arrives more than 20 ps after its clock's latest register one level
+nearer the root (in R18 the two LLR regfiles' read clocks, which had set clk_half's skew
+at 80.8 ps with macro pins counted; 32.9 ps after the move). The block
 is timed with 30 ps of setup and 8 ps of hold uncertainty on every clock, so your
 clock's jitter at the pin must fit within those figures.
 
-.. list-table:: Insertion delay and skew from the clock pin, R17 final database with its extraction (each corner in a session of its own)
+.. list-table:: Insertion delay and skew from the clock pin, R18 final database with its extraction (each corner in a session of its own)
    :header-rows: 1
 
    * - Clock
@@ -260,38 +263,38 @@ clock's jitter at the pin must fit within those figures.
      - Limit
    * - clk_core
      - Insertion delay, shortest to longest
-     - 229.3 to 273.0 ps
-     - 151.3 to 193.4 ps
+     - 229.4 to 273.2 ps
+     - 151.3 to 193.5 ps
      - 350 ps
    * - clk_core
      - Mean arrival at the registers
-     - 251.5 ps
-     - 170.0 ps
+     - 251.6 ps
+     - 170.1 ps
      -
    * - clk_core
      - Skew
-     - 43.7 ps
-     - 42.1 ps
+     - 43.8 ps
+     - 42.2 ps
      - 80 ps
    * - clk_half
      - Insertion delay, shortest to longest
-     - 231.2 to 265.1 ps
-     - 146.1 to 178.6 ps
+     - 231.3 to 264.1 ps
+     - 146.1 to 175.2 ps
      - 420 ps
    * - clk_half
      - Mean arrival at the registers
-     - 254.9 ps
-     - 168.8 ps
+     - 256.9 ps
+     - 170.1 ps
      -
    * - clk_half
      - Skew, alone and with clk_core
-     - 33.9 ps, 43.7 ps
-     - 32.5 ps, 47.3 ps
+     - 32.9 ps, 43.8 ps
+     - 29.1 ps, 47.4 ps
      - 80 ps
    * - clk_qtr
      - Insertion delay, shortest to longest
-     - 232.4 to 263.5 ps
-     - 148.9 to 176.8 ps
+     - 232.4 to 263.6 ps
+     - 148.9 to 177.0 ps
      - 420 ps
    * - clk_qtr
      - Mean arrival at the registers
@@ -300,8 +303,8 @@ clock's jitter at the pin must fit within those figures.
      -
    * - clk_qtr
      - Skew, alone and with clk_core
-     - 31.0 ps, 43.7 ps
-     - 27.9 ps, 44.5 ps
+     - 31.2 ps, 43.8 ps
+     - 28.1 ps, 44.6 ps
      - 80 ps
 
 The figures are taken from the pin itself, without the BUFx4 driver that the block's

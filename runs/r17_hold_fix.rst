@@ -357,10 +357,9 @@ than the views stage's figures, which are written without it.
 Open
 ----
 
-R17's ECO runs again with the views that time the clock gates in shift mode (8 threads):
-its FF func round placed the same 217 hold buffers, and its FF shift round found the
--3.7 ps of sign-off and placed 50 hold buffers. The final database, the views and
-sign-off follow it.
-The project's checks ran in part on R17's final database: cells and pilot loop passed,
-the four-state runs of the RTL and of the final netlist passed, the scan shift of all 16
+R17's ECO ran again with the views that time the clock gates in shift mode and with the
+macro clock re-hang; that run, its final database, views and sign-off are R18 (see its
+record). R17's figures above stand as measured on R17's final database.
+The project's checks on R17's final database: cells and pilot loop passed, the
+four-state runs of the RTL and of the final netlist passed, the scan shift of all 16
 chains passed, the model check passed, and the clock tree check failed as above.

@@ -156,6 +156,16 @@ are not measured before the clock tree and routing.
      - 0
      - 0 router markers; drc 0 violations
      - 19,622 cells and 3,792 macros (sign-off)
+   * - R18
+     - as R16; R17's routed database
+     - ECO again (clock gates timed in shift mode, macro read clocks hung one level up),
+       final, views and sign-off
+     - +6.1 (sign-off, SS)
+     - 0
+     - 4,051 hold buffers, 264 more in the ECO; func +10.0 ps and shift +10.0 ps at FF
+     - 0
+     - 0 router markers; drc 0 violations
+     - 19,625 cells and 3,792 macros (sign-off)
 
 R01 (model accuracy) and R05 (mutant survivors) are not flow runs. R07's and R08's tree figures
 are in their records; R08a and R08b are clock-tree variants that R08c replaced.
