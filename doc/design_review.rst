@@ -142,7 +142,8 @@ The RTL changed at ed5c151 (registers sized to their value ranges). The rows wer
 again on it as follows. Run R16 is the clean rebuild of that RTL, whose routed database
 failed structure and equiv. Run R17 rebuilt it from the tree on with that fixed and
 reached sign-off, which passed 29 checks and failed slack on one item (hold in shift
-mode at FF).
+mode at FF). Run R18 took R17's routed database through the ECO again and passed the
+release sign-off run with 31 checks.
 
 .. list-table::
    :header-rows: 1
@@ -152,20 +153,20 @@ mode at FF).
      - Run on ed5c151
      - Result
    * - R1, R2, R3, R5, R6, R9, R10, R14, R15, R16
-     - The bench under sign-off (run R17's full sign-off run), every test, and the same
-       tests on R17's final netlist (gatesim)
+     - The bench under sign-off (run R18's release sign-off run), every test, and the same
+       tests on R18's final netlist (gatesim)
      - 14 of 14 bench items and 22 of 22 gatesim items passed; latency 876 cycles for
        every modulation, spread 0
    * - R4
      - test=reset_core in the bench; the four-state run of the RTL (``make
        check-xprop-rtl``)
-     - passed on the RTL and on R17's final netlist; 19 control outputs known from the
+     - passed on the RTL and on R18's final netlist; 19 control outputs known from the
        end of reset
    * - R7
-     - Scan shift through every chain (``make check-scan``) on R17's final database
+     - Scan shift through every chain (``make check-scan``) on R18's final database
      - passed; 16 chains (15 of 1,030 flops and one of 1,018), every bit out
    * - R8
-     - Sign-off ir check (run R17)
+     - Sign-off ir check (run R18)
      - passed; 0.98% on VDD and 0.74% on VSS at 129.8 mW
    * - R11
      - Floorplan check of the CI dry run on 4d6e130 (the floorplan of run R16)

@@ -199,12 +199,10 @@ Liberty power, and the channel store at 5 mW.
      - 2.5% of the supply
    * - SRAM allowance on top of the Liberty power
      - 29 mW (eight macros at 3 mW, the channel store at 5 mW)
-   * - Power at the workload's activity, with the allowance (R15 sign-off, previous RTL)
-     - 134.1 mW
-   * - Worst static drop at TT, VDD and VSS (R15 sign-off, previous RTL)
-     - 0.84% and 0.73%
-
-The release run's ir check gives the figures of the current RTL.
+   * - Power at the workload's activity, with the allowance (R18 release sign-off run)
+     - 129.8 mW
+   * - Worst static drop at TT, VDD and VSS (R18 release sign-off run)
+     - 0.98% and 0.74%
 
 Clocks
 ------

@@ -7,30 +7,26 @@ beat to the LDPC decoder. It holds a 512-point radix-2^3 FFT, a symbol buffer, p
 tracking on clk_qtr, derotation and one-tap equalization, an SQPSK to 64-QAM soft
 demapper with DCM combining, and an LLR rate buffer, with nine SRAM macros.
 
-![Layout by unit, R17 final database](runs/units.png)
+![Layout by unit, R18 final database](runs/units.png)
 
-Status. The last build that was signed off is R15 (commit e79e567, SIGNOFF PASS with
-29 checks passed), on the RTL frozen at 4a26118. The RTL changed after that, for the rtl
-check's report (see RTL freeze), so R15 no longer describes the current design. R16
-rebuilt the current RTL from a clean clone with an empty build folder, and failed
-structure and equiv because the chain stitching after the tree joined an old net to each
-scan output port ([runs/r16_rebuild.rst](runs/r16_rebuild.rst)). R17 takes R16's stages
-to placement and rebuilds from the tree on with that fixed and one hold round at 10 ps:
-4,051 hold buffers in place of R16's 15,635, detailed routing with 0 markers, and an ECO
-whose FF rounds raised hold to +9.4 ps (func) and +10.0 ps (shift) with 0 markers after
-two fixes to the ECO's routing ([runs/r17_hold_fix.rst](runs/r17_hold_fix.rst)). Its
-final database now carries the ECO's cells (the final stage read the routed database
-before 380d35e), and its abstract and timing models are committed under views/. R17's
-sign-off run (`make signoff SIGNOFF_ARGS=--record` on df5905b) ended SIGNOFF FAIL with
-29 checks passed and one failed: slack, on hold in shift mode at FF, -3.7 ps on 6 of
-33,579 endpoints (csr address inputs into registers on clk_half leaves). The ECO's shift
-rounds had not timed those registers at all, because OpenSTA passes no clock through
-ASAP7's clock gate while test_mode holds its SE at 1, and sign-off drops that arc
-condition. The ECO and the reports now read the views without it (5eb61ed, d33e304), and
-the flow's timing of R17's final database then shows the same -3.7 ps. The project's
-clock tree check failed on clk_half skew (80.8 ps against 80 ps, counting two regfile
-macro clock pins). Both stand in signoff/pending. Release 1.0 waits for a build that ends
-SIGNOFF PASS.
+Status. Release 1.0 is R18, on commit 08a0dc9, tagged v1.0 (RTL frozen at ed5c151): `signoff run
+signoff/rugao_demod.toml --release` on R18's build ended SIGNOFF PASS with 31 checks passed and nothing open (frozen, antenna and levels not applicable). R18 is
+the clean rebuild of the current RTL: R16 built synthesis to placement from a clean clone
+with an empty build folder, R17 rebuilt from the tree on with the chain stitching fixed and
+one hold round at 10 ps (4,051 hold buffers in place of R16's 15,635), and R18 runs R17's
+routed database through the ECO again with two fixes, then the final stage, the views and
+sign-off, 12 threads in every stage ([runs/r18_eco_again.rst](runs/r18_eco_again.rst),
+[runs/r17_hold_fix.rst](runs/r17_hold_fix.rst)). The ECO now times the clock gates in
+shift mode as sign-off does (R17's sign-off had failed hold in shift mode at FF, -3.7 ps
+on six csr inputs, which its shift rounds never saw) and raised them to +10.0 ps with 48
+hold buffers; and it hangs the two LLR regfiles' read clocks one tree level nearer the
+root, which takes clk_half's skew from 80.8 to 32.9 ps. Nothing stands in signoff/pending.
+In runs/signoff.csv, setup and hold slack were written by `signoff run --only slack
+--record` on R18's build; its other figures are from R17's recorded full run, and R18's
+differ from them by under 0.1% (cell area 19,625 against 19,621.5 um2, wire 658.8 against
+658.6 mm). R18's own full `make signoff SIGNOFF_ARGS=--record` run (29 passed; slack
+failed only because its pending row had nothing left to excuse) had its record undone by
+a checkout in the build clone before it was committed.
 
 ## RTL freeze
 
@@ -48,34 +44,34 @@ The freeze before it was 4a26118 ("Enable no rate-buffer regfile port in reset")
 ## Targets
 
 Each figure names the run that gave it; the runs are in [runs/runs.rst](runs/runs.rst)
-with a record of each. The first measured column is R17, the current RTL (ed5c151), from
-its sign-off run (`make signoff SIGNOFF_ARGS=--record` on df5905b, SIGNOFF FAIL on one
-slack item) and the project's checks on the same final database. The second is R15, the
-last signed-off build (RTL 4a26118, 148,660 cells with every register kept).
+with a record of each. The first measured column is R18, release 1.0 on the current RTL
+(ed5c151), from its release sign-off run on 08a0dc9, `make reports` and the project's
+checks (`make checks`) on the same final database. The second is R15, the previous
+signed-off build (RTL 4a26118, 148,660 cells with every register kept).
 
-| Target | Limit | R17 (current RTL) | R15 (signed off) | Status |
+| Target | Limit | R18 (release 1.0) | R15 (previous RTL) | Status |
 |---|---|---|---|---|
-| Symbol latency, first sample to last LLR | at most 880 core cycles, the same for every symbol | 876 for SQPSK, QPSK, 16-QAM and 64-QAM, spread 0 (bench under sign-off; `make reports` latency on R16) | 876, spread 0 | met |
+| Symbol latency, first sample to last LLR | at most 880 core cycles, the same for every symbol | 876 for SQPSK, QPSK, 16-QAM and 64-QAM, spread 0 (bench under sign-off; `make reports` latency on R18) | 876, spread 0 | met |
 | Sustained 64-QAM throughput | one symbol per 256 cycles, 2,016 LLRs | 256 cycles, 2,016 LLRs (bench, workload) | same | met |
-| Pilot loop, last pilot read to first corrected bin | at most 12 clk_qtr cycles | 41 core cycles, 11 clk_qtr cycles (`make check-pilot-loop`, R17 build) | same | met |
+| Pilot loop, last pilot read to first corrected bin | at most 12 clk_qtr cycles | 41 core cycles, 11 clk_qtr cycles (`make check-pilot-loop`, R18's `make checks`) | same | met |
 | Coverage | 90% of lines and branches | 99.4% and 98.7% | 99.4% and 98.7% | met |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (survivor 96 is new and cannot be caught, R16 record) | 27 of 30, 18 of 20 | met |
 | RTL against the final netlist | every compare point | rtl 7 of 7 with no `[[retimed]]` entry; 387 of 50,279 points rest on random runs (counted on the synthesized netlist of ed5c151) | passed with 13 registers under `[[retimed]]`; 430 of 51,040 on random runs | met, not a full proof |
 | Final netlist against the synthesized one (equiv), netlist structure | every point; no fighting drivers | equiv 6 of 6, structure 7 of 7 | passed | met |
-| Setup, both modes, SS / TT / FF, 5% OCV, 30 ps uncertainty, extracted | 0 ps slack | func +6.1 ps at SS, +165.6 at TT, +231.7 at FF; shift +751.4 ps or more | met everywhere; func clk_core +10.8 ps at SS | met |
-| Hold, both modes, SS / TT / FF | 0 ps slack | func +26.0 ps at SS, +16.4 at TT, +9.4 at FF; shift +16.0, +5.3 and -3.7 ps (6 csr input endpoints at FF). Hold buffers: 4,051 at the hold stage and 221 in the ECO (R16: 15,635) | met everywhere; worst +2.8 ps at FF | open: shift FF (signoff/pending) |
-| Slew, capacitance | 320 ps, Liberty limits | no pin over; worst slew 223 ps at SS, worst load 13.7 fF (limit 23.0) | none over; worst 238.0 ps at SS | met |
-| Insertion delay at SS, from the clk_core port | clk_core 350 ps, divided clocks 420 ps | clk_core up to 306.3 ps, clk_half 331.1, clk_qtr 282.6 (`make check-clock-tree`, macro clock pins included) | clk_core 262.5 to 330.4 ps; clk_half up to 315.8, clk_qtr up to 310.4 ps | met |
-| Skew at SS | 80 ps within each clock and across exchanging clocks | 57.8, 80.8 and 31.0 ps within; 73.3 and 36.7 ps across (same check). clk_half's 80.8 ps counts two regfile macro clock pins; its registers alone span 33.9 ps | 67.9, 59.3, 39.9 ps; 46.0 and 37.5 ps | open: clk_half (signoff/pending) |
-| Clock-pin slew at TT | 60 ps | 43.5 ps worst | 48.7 ps worst | met |
-| Cells | customer estimate 52,000; sign-off limit 104,000, logic up to 1.5 times | 143,133 after synthesis, 132,855 logic cells; 150,012 placed | 148,660 | over the estimate; within sign-off's limits |
-| SLVT share | at most 35% of cells | 1.6% of 150,012 cells (final database) | 1.5% of 171,405 cells | met |
+| Setup, both modes, SS / TT / FF, 5% OCV, 30 ps uncertainty, extracted | 0 ps slack | func +6.1 ps at SS (u_fft stage 3 rotator), +165.7 at TT, +231.7 at FF (`make reports`); shift +751.4 ps or more (the ECO's shift rounds, every endpoint) | met everywhere; func clk_core +10.8 ps at SS | met |
+| Hold, both modes, SS / TT / FF | 0 ps slack | func +26.2 ps at SS, +16.6 at TT, +10.0 at FF; shift +26.2, +16.6 and +10.0 ps. Hold buffers: 4,051 at the hold stage and 264 in the ECO (R16: 15,635) | met everywhere; worst +2.8 ps at FF | met |
+| Slew, capacitance | 320 ps, Liberty limits | no pin over; sign-off's electrical check 13 of 13 passed (worst figures not read out in R18; R17: 223 ps, 13.7 fF) | none over; worst 238.0 ps at SS | met |
+| Insertion delay at SS, from the clk_core port | clk_core 350 ps, divided clocks 420 ps | clk_core up to 306.3 ps, clk_half 283.2, clk_qtr 282.7 (`make check-clock-tree`, macro clock pins included) | clk_core 262.5 to 330.4 ps; clk_half up to 315.8, clk_qtr up to 310.4 ps | met |
+| Skew at SS | 80 ps within each clock and across exchanging clocks | 57.8, 32.9 and 31.2 ps within; 23.6 and 36.8 ps across (same check; R17: clk_half 80.8 ps, before the ECO hung the regfiles' read clocks one level up) | 67.9, 59.3, 39.9 ps; 46.0 and 37.5 ps | met |
+| Clock-pin slew at TT | 60 ps | under 55.0 ps at every register clock pin (the ECO's TT rounds; sign-off clocks 16 of 16 passed; R17: 43.5 ps) | 48.7 ps worst | met |
+| Cells | customer estimate 52,000; sign-off limit 104,000, logic up to 1.5 times | 143,133 after synthesis, 132,855 logic cells; 150,055 in the final database | 148,660 | over the estimate; within sign-off's limits |
+| SLVT share | at most 35% of cells | 1.6% of 150,055 cells (final database) | 1.5% of 171,405 cells | met |
 | Starting utilization and outline | 54%, 2:1, long side west to east; die at most 45,721 um2 | 53.8% after scan, core 289.44 x 144.72 um, die 293.76 x 149.04 um = 43,782 um2 | 53.7%, die 45,720.5 um2 | met |
 | Floorplan and scan rules | pins, macros, keep-outs, 16 chains, layers | 64 of 64 checks (CI dry run on 4d6e130) | 64 of 64 | met |
-| Global route overflow, router markers, DRC | 0 | 0 congested gcells; 0 router markers after routing and after each routed ECO round; drc 0 violations (92,081 markers of the stock classes) | 0, 0 | met |
-| Four-state runs | no control output unknown after reset | RTL and R17's final netlist: 19 control outputs known from the end of reset, 502 cycles each (`make check-xprop-rtl`, `make check-xprop`) | final netlist: 19 known | met |
-| Static IR drop | 2.5% per rail at the workload's power | 0.98% VDD, 0.74% VSS at 129.8 mW | 0.84% VDD, 0.73% VSS at TT | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 checks passed, slack failed on hold/shift/FF | SIGNOFF PASS, 29 checks | open |
+| Global route overflow, router markers, DRC | 0 | 0 congested gcells; 0 router markers after routing and after each routed ECO round; drc 3 of 3 passed, 0 violations (92,053 markers of the stock rule classes) | 0, 0 | met |
+| Four-state runs | no control output unknown after reset | RTL and R18's final netlist: 19 control outputs known from the end of reset, 502 cycles each (`make check-xprop-rtl`, `make check-xprop`) | final netlist: 19 known | met |
+| Static IR drop | 2.5% per rail at the workload's power | 0.98% VDD, 0.74% VSS at 129.8 mW (sign-off ir, R18 release run) | 0.84% VDD, 0.73% VSS at TT | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release run (`signoff run --release`) on 08a0dc9 | SIGNOFF PASS, 29 checks | met |
 
 FFT_W is 12. The model's accuracy study gives error-free 64-QAM decisions from FFT_W 12
 up, and not at 11; every width gives more cells than the estimate, so 12 also comes
@@ -122,21 +118,24 @@ of bf76a47, passed in 31 minutes (1,848 s) beside R16's ECO stage.
 
 ## Open items
 
-Two misses of R17 stand in `signoff/pending` (see Status). What remains open or is weak:
+Nothing stands in `signoff/pending`. What remains open or is weak:
 
-- No build of the current RTL is signed off. R17's sign-off failed one slack item (hold
-  in shift mode at FF, -3.7 ps), whose cause is fixed in the ECO (5eb61ed). The ECO, the
-  final stage, the views and `make signoff SIGNOFF_ARGS=--record` must run again on R17;
-  the committed views and runs/signoff.csv are R17's and change with that run.
-- The clk_half skew of the project's clock tree check, 80.8 ps against 80 ps, comes from
-  the two rate-buffer regfile macros, whose clock pins hang on a register leaf through a
-  buffer each and arrive 47 ps after the latest clk_half register. Sign-off's clocks
-  check, which judges registers and port registers, passed.
+- R18's database was built in three runs over several commits (R16 to placement on a
+  clean clone, R17 from the tree to routing, R18 from the ECO on), each stage rebuilt
+  when the content of its inputs changed and reused otherwise. One uninterrupted `make
+  signoff` from an empty build folder on the release commit has not been run; it takes
+  about nine hours on this machine.
+
+- The tree stage still hangs each macro clock pin from its nearest register leaf; the
+  timing ECO corrects a pin that this leaves more than 20 ps late (the two LLR regfiles'
+  read clocks in R18). Moving the rule into the tree stage would rebuild every stage from
+  the tree on and was not done.
 - The ECO stage and flow/signoff_views.tcl hold the same code that reads the SEQ views
-  without the clock gate's arc condition. The ECO keeps its copy until its next change,
-  because a change to the stage's script makes it run again.
-- The ECO stage ran with 8 threads in R17's last ECO run, beside the sign-off run, and
-  with 12 in the others; the router's result depends on the thread count.
+  without the clock gate's arc condition. A change to the ECO's script makes the stage run
+  again, so the copy stays until its next change.
+- A routed ECO round takes about 35 to 40 minutes with 12 threads however small its change
+  (R18's TT func round routed 2 nets in 2,388 s), since the detailed router covers the
+  whole block.
 - The rtl check leaves 387 of 50,279 compare points to 20,000 random cycles with no
   difference (run on the synthesized netlist of ed5c151). Every one is restructured
   arithmetic: the pilot loop's multiply-accumulate and divider datapath (150 points in
@@ -153,14 +152,14 @@ Two misses of R17 stand in `signoff/pending` (see Status). What remains open or 
 - R16's hold repair placed 15,635 buffers, 10,181 of them on scan inputs at the 20 ps
   margin. Measured on R16, the change from placement to extracted parasitics is under
   4.3 ps for 99% of the scan inputs, so the margin is now 10 ps and the ECO's FF rounds
-  repair the rest. R17 placed 4,051 hold buffers and its ECO 221 more. Macro inputs take
+  repair the rest. R17 placed 4,051 hold buffers and R18's ECO 264 more. Macro inputs take
   2,549 of the 4,051, because the SRAM views ask for a flat 50 ps of hold at every input,
   and they limit a further cut.
-- The ECO stage ran all six rounds on R17: two routed (FF func: 217 hold buffers, +0.1 to
-  +9.4 ps; FF shift: 4 buffers, +7.0 to +10.0 ps; 0 markers each), and four had nothing
-  to repair (SS func setup +6.1 ps). The FF func round first failed twice at pins
-  without access point near the new buffers; it now routes the nets of every cell within
-  1 um of a changed one again. A round that routes takes 25 to 30 minutes.
+- The ECO stage ran all six rounds on R18: three routed (TT func: two macro clock buffers
+  moved; FF func: 216 hold buffers, +0.1 to +9.5 ps; FF shift: 48 buffers, -3.7 to +10.0
+  ps; 0 markers each), and three had nothing to repair (SS func setup +6.1 ps). The FF
+  func round had failed twice in R17 at pins without access point near the new buffers;
+  it now routes the nets of every cell within 1 um of a changed one again.
 - The block has 2.75 times the customer's estimate of 52,000 cells (143,142 after
   synthesis in R16). In R06's synthesis the FFT is 50,136 cells, the equalizer 39,171
   (27,430 of them in its four split complex multipliers), the rate buffer 22,058 (17,132
@@ -178,7 +177,4 @@ Two misses of R17 stand in `signoff/pending` (see Status). What remains open or 
 - Comments in `flow/settings.tcl` ("short M7 straps") and in both SDC files (scan_en
   load counts of earlier netlists) are out of date. They are inputs of every stage, so
   they are left until the next change that rebuilds from the floorplan anyway.
-- The timing models, the integrator check of the models against flat timing
-  (`make check-model`) and the reports of `make reports` have not yet run on a final
-  database of the current RTL, and the views are not yet committed under `[[rebuilt]]`.
 - CI took 29 minutes in its dry run, against the 20 aimed at (see Running it).
