@@ -24,7 +24,7 @@ RTL_FILES ?= $(sort $(wildcard design.json rtl/*.sv rtl/*.v rtl/*.svh rtl/macros
 COMMON_TCL := flow/settings.tcl flow/tech.tcl flow/pins.tcl
 
 .PHONY: all flow synth floorplan pdn scan place image image-routed image-units ci clean-flow timing-func timing-pairs signoff \
-  signoff-command reports-checks FORCE
+  signoff-release signoff-command reports-checks FORCE
 all: flow
 flow: place
 
@@ -32,6 +32,7 @@ flow: place
 -include flow/backend.mk
 -include flow/checks.mk
 -include flow/reports.mk
+-include flow/eco1.mk
 
 ci: ci-signoff ci-early ci-floorplan
 
@@ -174,11 +175,16 @@ timing-pairs: $(FINAL_DIR)/$(DESIGN).odb $(VIEWS_DIR)/$(DESIGN).spef
 # The reports run from a recipe rather than as a prerequisite, so that under
 # make -j they never read a final database that is still being written.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Release 1.0 is signed off while ECO 1 is built on its final database, and
+# ECO 1 is signed off once its views exist.
 SIGNOFF_JOBS ?= $(NUM_CORES)
 REPORT_CORES ?= 2
 SIGNOFF_ARGS ?=
 signoff: final views runs/routed.png
 	$(MAKE) runs/units.png
+	$(MAKE) -j 2 signoff-release eco1-signoff
+
+signoff-release:
 	$(MAKE) -j 2 signoff-command reports-checks
 
 signoff-command:

@@ -322,8 +322,9 @@ requires. Once csr_awvalid and csr_wvalid have both been high and no write respo
 waiting, csr_awready and csr_wready are high together for one cycle, and the write takes
 effect at that edge. csr_bvalid follows in the next cycle and holds until csr_bready.
 Reads work the same way with csr_arready, and csr_rvalid holds until csr_rready.
-csr_wstrb applies per byte to writable fields. Only address bits 4 to 2 select a register
-within 0x000 to 0x01F; the two low bits are ignored.
+csr_wstrb applies per byte to writable fields. Address bits 11 to 2 select a register: in
+release 1.0 the registers lie at 0x000 to 0x01F, and release 1.1 adds SATURATED at 0x020;
+the two low bits are ignored.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -366,9 +367,24 @@ within 0x000 to 0x01F; the two low bits are ignored.
      - CLEAR
      - WO
      - writing 1 to bit 0 clears PACKETS, DROPPED and ABORTS; reads 0
+   * - 0x020
+     - SATURATED
+     - RO
+     - from release 1.1 (release 1.0 answers SLVERR here): [23:0] the number of LLRs equal
+       to +31 or -31 in the last packet that completed without a flush, saturating at
+       2^24 - 1; [31:24] that packet's tag; reset 0
 
 CONFIG fields are sampled into a packet's context when its header is accepted, so a write
-takes effect from the next packet. cir_shift states how much smaller the CIR is than the
+takes effect from the next packet. SATURATED counts exactly the LLRs that enter the packet's quality sum:
+every LLR sent at the east port for that packet, and no padding. It is loaded in the
+clk_core cycle in which the packet completes, the cycle in which PACKETS counts it, so it
+holds the packet's count and tag before the packet's quality report leaves the MAC port.
+A packet that is flushed (MAC abort, a reset of clk_half or clk_qtr alone, a header inside
+a burst) never loads it, even when the flush comes after the packet's quality sum is
+final and before its last beat. Count and tag are loaded in one clk_core cycle and a read
+samples them on one clk_half edge, so a read never returns a mixture of two packets. At
+most 16,383 x 2,016 = 33,028,128 LLRs make a packet, so the count saturates only on
+packets of more than about 8,300 64-QAM symbols with nearly every LLR saturated. cir_shift states how much smaller the CIR is than the
 data symbols' channel. phase_gain and slope_gain are the right shifts of the pilot loop's
 integrators, and track_enable turns pilot tracking on.
 
@@ -377,10 +393,24 @@ integrators, and track_enable turns pilot tracking on.
 
    * - Case
      - Outcome
-   * - Unmapped address
+   * - Unmapped address (release 1.1: anything but 0x000 to 0x020)
      - Response SLVERR (2'b10); a read returns 0 and a write changes nothing.
-   * - Write to a read-only register
+   * - Write to a read-only register (SATURATED included)
      - Response OKAY; nothing changes.
+   * - Read of SATURATED (release 1.1)
+     - Response OKAY, with the count and tag of the last packet that completed without a
+       flush, or 0 if none has completed since rst_core_n.
+   * - Read of SATURATED in the cycle in which a packet completes
+     - The read returns either the old or the new value whole, never a mixture: the
+       register is loaded at one clk_core edge and sampled at one clk_half edge.
+   * - Abort or a reset of clk_half or clk_qtr alone between a packet's final quality sum
+       and its last beat (release 1.1)
+     - SATURATED keeps its value; the flushed packet never loads it.
+   * - rst_core_n low (release 1.1)
+     - SATURATED returns to 0.
+   * - rst_half_n low alone, or a write to CLEAR (release 1.1)
+     - SATURATED keeps its value; the register port is closed during the reset as for every
+       register.
    * - A read and a write of one register accepted in the same cycle
      - The read returns the value from before the write.
    * - A clear and a counted event in the same cycle

@@ -62,15 +62,18 @@ define eco_session
   -log eco_$(1).log $(CURDIR)/flow/80_eco.tcl 2>&1 | grep -E '^(Error|\[ERROR|eco)' || test $${PIPESTATUS[0]} -eq 0 )
 endef
 
-$(FLOW_BUILD)/eco/inputs.sha: $(FLOW_BUILD)/route/$(DESIGN).odb $(FLOW_SDC) flow/80_eco.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
+# ECO_INPUT names another routed database, such as a functional ECO's.
+ECO_INPUT ?= $(FLOW_BUILD)/route/$(DESIGN).odb
+
+$(FLOW_BUILD)/eco/inputs.sha: $(ECO_INPUT) $(FLOW_SDC) flow/80_eco.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
 	$(call write_stamp,$(FLOW_HOME) $(ECO_ROUNDS))
 
 $(FLOW_BUILD)/eco/$(DESIGN).odb: $(FLOW_BUILD)/eco/inputs.sha
 	@echo "running eco ($(NUM_CORES) threads)"
 	@mkdir -p $(@D)
 	@cd $(@D) && rm -f eco_*.log *.odb *.spef
-	@$(call eco_session,extract,ECO_ROUND=extract ECO_DB_IN=../route/$(DESIGN).odb ECO_SPEF_OUT=route.spef)
-	@input=../route/$(DESIGN).odb; spef=route.spef; \
+	@$(call eco_session,extract,ECO_ROUND=extract ECO_DB_IN=$(abspath $(ECO_INPUT)) ECO_SPEF_OUT=route.spef)
+	@input=$(abspath $(ECO_INPUT)); spef=route.spef; \
 	for round in $(ECO_ROUNDS); do \
 	  name=$${round/:/_}; output=$$name.odb; \
 	  if [ $$round = $(lastword $(ECO_ROUNDS)) ]; then output=$(DESIGN).odb; fi; \

@@ -29,8 +29,8 @@ mkdir -p "$build"
 # cell stay instances, simulated with their models.
 if [ $rtl -eq 1 ]; then
   netlist=$build/rugao_demod_rtl.v
-  echo "xprop: RTL of design.json, elaborated by yosys"
-  files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json")
+  echo "xprop: RTL of ${DESIGN_JSON:-design.json}, elaborated by yosys"
+  files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-$root/design.json}")
   printf '(* blackbox *)\nmodule ICGx1_ASAP7_75t_R (input logic CLK, input logic ENA, input logic SE, output logic GCLK);\nendmodule\n' > "$build/icg_stub.sv"
   if ! (cd "$root" && yosys -q -l "$build/elaborate.log" -p "read_slang $build/icg_stub.sv $files; hierarchy -top rugao_demod; proc; bwmuxmap; opt_clean; write_verilog -noattr $netlist") > /dev/null 2>&1; then
     tail -5 "$build/elaborate.log"
