@@ -34,7 +34,7 @@ flow: place
 -include flow/reports.mk
 -include flow/eco1.mk
 
-ci: ci-signoff ci-early ci-floorplan
+ci: ci-signoff ci-eco1 ci-early ci-floorplan
 
 # Content stamps
 # A stage's stamp holds the hashes of its inputs and settings. It is

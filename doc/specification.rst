@@ -442,6 +442,40 @@ At 64-QAM a read's two carriers land in different buffer words, so the writes ar
 about 2.3 words per cycle while the two regfiles take two. Two 16-entry write queues
 absorb the difference.
 
+Saturated LLR count
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 counts, for each packet, the LLRs that sit at +31 or -31, so that you can
+tell a packet with strong LLRs from one whose llr_scale was too small. The count is read
+in the SATURATED register (interface specification, register port). It covers exactly
+the LLRs of the quality sum, and it follows the sum through the pipeline:
+
+.. list-table:: Saturated count of a packet
+   :header-rows: 1
+
+   * - Step
+     - Cycle, relative to the quality sum
+   * - Hits of one read (0 to 12) registered
+     - with the read's group sums
+   * - Hits accumulated, saturating at 2^24 - 1
+     - with the read sum
+   * - Count of the packet final
+     - with the final quality sum (about 100 cycles before the last beat)
+   * - Count held in the rate buffer
+     - with the held quality sum
+   * - Count taken at the last beat
+     - with the packet's report to the ingress
+   * - SATURATED loaded, with the packet's tag
+     - the cycle in which PACKETS counts the packet
+
+The hit pipeline and the accumulator are cleared by reset and by a flush, as the quality
+sum is, and the accumulator again at packet end. A packet flushed at any time before its
+last beat never loads SATURATED, because the load is tied to the strobe that counts a
+completed packet (design review E1). The new logic sits in three modules of its own beside
+the demapper, the rate buffer and the register file; the release's units change only by
+their ports, an OR stage before the read data register and the SLVERR decode (design
+review E5).
+
 Floorplan
 ---------
 
@@ -549,8 +583,9 @@ Verification
 
 The reference model comes before the RTL and defines the arithmetic bit for bit. The
 top-level testbench is written from this specification, independently of the RTL, and
-compares every east-port beat with the model. Its eleven runs are listed in
-the design review table with the findings that each covers. Unit benches check the FFT,
+compares every east-port beat with the model. Its runs are listed in the design review
+table with the findings that each covers; release 1.1's bench also checks SATURATED
+after every packet. Unit benches check the FFT,
 the back end, the rate buffer and the control units against the model's functions.
 
 The project's own checks cover what the sign-off command does not measure: insertion
