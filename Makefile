@@ -24,7 +24,7 @@ RTL_FILES ?= $(sort $(wildcard design.json rtl/*.sv rtl/*.v rtl/*.svh rtl/macros
 COMMON_TCL := flow/settings.tcl flow/tech.tcl flow/pins.tcl
 
 .PHONY: all flow synth floorplan pdn scan place image image-routed image-units ci clean-flow timing-func timing-pairs signoff \
-  signoff-release signoff-command reports-checks FORCE
+  signoff-command reports-checks FORCE
 all: flow
 flow: place
 
@@ -175,17 +175,18 @@ timing-pairs: $(FINAL_DIR)/$(DESIGN).odb $(VIEWS_DIR)/$(DESIGN).spef
 # The reports run from a recipe rather than as a prerequisite, so that under
 # make -j they never read a final database that is still being written.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-# Release 1.0 is signed off while ECO 1 is built on its final database, and
-# ECO 1 is signed off once its views exist.
+# ECO 1 is built on release 1.0's final database first, alone, because its
+# detailed router takes about 26 GB of the machine's 47 (a timing round beside
+# a second router was killed for memory). Both sign-off runs then go side by
+# side, with the project's reports and checks of both databases.
 SIGNOFF_JOBS ?= $(NUM_CORES)
 REPORT_CORES ?= 2
 SIGNOFF_ARGS ?=
 signoff: final views runs/routed.png
 	$(MAKE) runs/units.png
-	$(MAKE) -j 2 signoff-release eco1-signoff
-
-signoff-release:
-	$(MAKE) -j 2 signoff-command reports-checks
+	$(MAKE) eco1
+	$(MAKE) runs/eco1_routed.png
+	$(MAKE) -j 4 signoff-command eco1-signoff-command reports-checks checks-eco1
 
 signoff-command:
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)

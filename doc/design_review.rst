@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 only the requirements and the plan. Each of them worked concrete cases through the plan to
 break it. The table keeps every fault that was shown with a failing case, the fix that the
 plan or the design now carries, and the test or run that covers it. R13 was found while
-the FFT was designed, and R14 to R16 in a second review of the plan. Bench runs are named
+the FFT was designed, R14 to R16 in a second review of the plan, and E1 to E5 in a review
+of the plan for release 1.1's functional ECO. Bench runs are named
 by their plusargs (``test=...``).
 
 .. list-table:: Findings
@@ -134,6 +135,53 @@ by their plusargs (``test=...``).
      - A packet enters when its header is accepted. An abort before its burst discards
        the burst and reports the packet aborted.
      - test=aborts
+   * - E1
+     - SATURATED loaded with the quality sum (about t0 + 772 for a one-symbol 64-QAM
+       packet) would keep the count and tag of a packet that an abort at t0 + 800 then
+       flushes before its last beat at t0 + 876.
+     - High
+     - The count is held beside the quality sum in the rate buffer and SATURATED loads
+       with the strobe that counts the packet in PACKETS.
+     - test=saturated (MAC aborts and clk_half resets swept from 92 to 28 cycles before
+       the last beat, a clk_qtr reset); test=aborts (an abort 8 and 4 cycles before the
+       last beat)
+   * - E2
+     - With the accumulator cleared only at packet end, an aborted packet's hits would
+       reach the next packet's count, and the first count after rst_core_n would start
+       from an unknown value.
+     - High
+     - The hit register and the accumulator clear on reset and flush, as the quality sum's
+       pipeline does, and the accumulator again at packet end.
+     - test=saturated (a clean packet after each flushed, heavily saturated one; the
+       first packet after rst_core_n); four-state runs of the patched RTL and of the
+       ECO's final netlist; unit bench of the counter
+   * - E3
+     - The timing rounds route only the nets that they change, so the new nets and clock
+       pins would be timed on pin loads alone until sign-off.
+     - Medium
+     - The splice routes every changed net (incremental global route, then detailed
+       route) before the routed database is extracted and the timing rounds run.
+     - ECO record: clock-pin slew of every leaf that gained sinks, setup and hold of the
+       new paths from the routed extraction
+   * - E4
+     - Linked to the nearest chain, about 100 new flops clustered in the demapper would
+       make one or two chains 1,065 flops or longer.
+     - Medium
+     - The new flops are spread over at least six chains, at most 10 on a chain of 1,030
+       and 22 on the chain of 1,018, each between two flops of its own clock leaf.
+     - Scan shift through every chain of the ECO's final database; chain lengths in the
+       ECO record
+   * - E5
+     - A change derived from a full resynthesis renames demapper cells and remaps the read
+       multiplexer, which the release database, with scan flops and hold and repair
+       buffers, no longer matches.
+     - Medium
+     - The new logic is in three modules of its own, synthesized alone with the release's
+       settings and spliced at nets found from release register names; the release's
+       modules change only by their ports, an OR stage ahead of the read data and
+       response registers and the SLVERR decode.
+     - ECO sign-off: frozen (no release cell moved or removed), equiv against the patched
+       RTL's synthesis, rtl against the patched RTL
 
 Coverage on the current RTL
 ---------------------------

@@ -102,7 +102,7 @@ runs/eco1_routed.png: $(ECO1_FLOW)/final/$(DESIGN).odb flow/image_routed.py
 	FLOW_HOME=$(FLOW_HOME) klayout -zz -rd def_file=$(ECO1_FLOW)/final/$(DESIGN).def \
 	  -rd png_file=$@ -rd image_width=900 -r flow/image_routed.py
 
-# Sign-off of the ECO, beside the project's checks on its final database
+# Sign-off of the ECO alone, beside the project's checks on its final database
 eco1-signoff: eco1
 	$(MAKE) runs/eco1_routed.png
 	$(MAKE) -j 2 eco1-signoff-command checks-eco1
