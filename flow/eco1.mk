@@ -15,7 +15,7 @@ ECO1_MODULES := demod_\w+_saturated
 ECO1_SOURCES := $(sort $(wildcard design.json rtl/*.sv rtl/macros/*.sv model/*.sv model/macros/*.sv tb/*.sv \
   flow/constraints/*.sdc)) flow/config.mk flow/synth_keep.tcl flow/eco1_cells.mk eco/eco_cells.py
 
-.PHONY: eco1-src eco1-synth eco1-cells eco1-splice eco1 eco1-signoff eco1-signoff-command checks-eco1 checks-eco1-faults \
+.PHONY: eco1-src eco1-synth eco1-cells eco1-splice eco1 eco1-signoff eco1-signoff-command checks-eco1 checks-eco1-faults reports-eco1 \
   eco1-release-views
 
 # Patched copy
@@ -120,6 +120,25 @@ checks-eco1:
 	$(CHECK_ENV) CLOCK_TREE_DB=$(ECO1_FLOW)/final/$(DESIGN).odb CLOCK_TREE_SPEF=$(ECO1_FLOW)/final/views/$(DESIGN).spef \
 	  $(OPENROAD) -no_init -exit -threads 4 scripts/check_clock_tree.tcl
 	tests/unit/run_saturated.sh
+	$(MAKE) reports-eco1
+
+# Timing of the new paths, the block's worst paths before and after, and the
+# clock-pin slew of the leaves that took new sinks, one corner and mode a session
+ECO1_REPORT_SESSIONS := slow:func typical:func fast:func fast:shift
+ECO1_REPORTS := $(ECO1_CHECKS)/reports
+reports-eco1:
+	@mkdir -p $(ECO1_REPORTS)/release $(ECO1_REPORTS)/eco1
+	@for session in $(ECO1_REPORT_SESSIONS); do \
+	  for build in release:$(RELEASE_BUILD) eco1:$(ECO1_FLOW); do \
+	    (cd $(ECO1_REPORTS)/$${build%%:*} && PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) NUM_CORES=4 \
+	      FLOW_SDC=$(abspath $(FLOW_SDC)) TIMING_CORNER=$${session%%:*} SIGNOFF_MODE=$${session##*:} \
+	      REPORT_DB=$(CURDIR)/$${build##*:}/final/$(DESIGN).odb REPORT_SPEF=$(CURDIR)/$${build##*:}/final/views/$(DESIGN).spef \
+	      REPORT_LINKS=$(CURDIR)/$(ECO1_FLOW)/splice/eco1_links.txt \
+	      $(OPENROAD) -no_init -exit -threads 4 -log $${session/:/_}.log $(CURDIR)/scripts/report_eco1.tcl > /dev/null) || exit 1; \
+	  done; \
+	done
+	@for build in release eco1; do for file in $(ECO1_REPORTS)/$$build/eco1_*.txt; do \
+	  echo "== $$build $$(basename $$file .txt)"; grep -v '^leaf ' $$file; done; done
 
 checks-eco1-faults:
 	$(call expect_failure,$@,$(ECO1_CHECKS)/scan_fault/check.log,\
