@@ -204,6 +204,45 @@ Liberty power, and the channel store at 5 mW.
    * - Worst static drop at TT, VDD and VSS (R18 release sign-off run)
      - 0.98% and 0.74%
 
+The drop depends far more on where the switching is than on the total power, so the
+figures below give the activity that each assumes. Sign-off's figure, at the workload's
+activity from the bench, is the one the limit applies to. The flow's final stage prints
+a second figure at the slow corner with OpenSTA's default activity, which is a
+pessimistic estimate for floorplanning and not the block's drop in use.
+
+.. list-table:: Static drop and the activity it assumes (release 1.0's clean rebuild, R19)
+   :header-rows: 1
+
+   * - Figure
+     - Corner and activity
+     - Power
+     - VDD, VSS
+   * - Sign-off ir (the limit's figure)
+     - TT, the workload's activity (bench run test=workload)
+     - 129.8 mW
+     - 0.98%, 0.74%
+   * - Flow, final stage
+     - SS at 0.63 V, OpenSTA's default activity
+     - not printed
+     - 4.39%, 4.68%
+   * - ``scripts/report_ir_activity.tcl``
+     - TT, OpenSTA's default activity
+     - 337.2 mW
+     - 6.40%, 6.80%
+   * - ``scripts/report_ir_activity.tcl``
+     - TT, every data net at 0.05, 0.4, 1, 2 and 4 transitions per cycle
+     - 70.2, 138.6, 290.6, 484.9 and 873.6 mW
+     - 0.88%, 0.92%, 1.67%, 1.76% and 2.48% on VDD; 0.79% to 1.81% on VSS
+
+OpenSTA's default activity toggles every input in 10% of cycles and propagates it through
+the logic, where the arithmetic raises it well above any register's rate. Its worst point
+lies in the pilot loop's multiply-accumulate (near x 174 um, y 118 um), which in use works
+for a few cycles a symbol. With every data net at one rate, the drop stays at the SRAMs'
+share (about 0.9%) up to 0.4 transitions per cycle, and the block would reach the 2.5%
+limit only at about 4 transitions per cycle on every net, 874 mW, which glitch-free
+logic cannot switch. A hot spot of concentrated activity can reach it sooner, as the
+default activity shows.
+
 Clocks
 ------
 

@@ -25,9 +25,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
 # Find the drop at each activity
-# Data nets toggle the given fraction of clk_core cycles, clocks twice a
-# cycle; "default" leaves OpenSTA's own input activity, as the final stage
-# does. Each SRAM draws its Liberty power plus the specification's allowance.
+# Every data net toggles the given fraction of cycles of its clock, and the
+# clocks run at their rate; "default" leaves OpenSTA's own activity, as the
+# final stage does: inputs toggle in 10% of cycles and the activity is
+# propagated through the logic, where arithmetic raises it. Each SRAM draws
+# its Liberty power plus the specification's allowance.
 set supply 0.7
 set out [open ir_activity.txt w]
 foreach activity [split $::env(IR_ACTIVITIES) ,] {
