@@ -210,26 +210,26 @@ activity from the bench, is the one the limit applies to. The flow's final stage
 a second figure at the slow corner with OpenSTA's default activity, which is a
 pessimistic estimate for floorplanning and not the block's drop in use.
 
-.. list-table:: Static drop and the activity it assumes (release 1.0's clean rebuild, R19)
+.. list-table:: Static drop and the activity it assumes (release 1.0)
    :header-rows: 1
 
    * - Figure
      - Corner and activity
      - Power
      - VDD, VSS
-   * - Sign-off ir (the limit's figure)
+   * - Sign-off ir (the limit's figure, R18 release run)
      - TT, the workload's activity (bench run test=workload)
      - 129.8 mW
      - 0.98%, 0.74%
-   * - Flow, final stage
+   * - Flow, final stage (R19)
      - SS at 0.63 V, OpenSTA's default activity
      - not printed
      - 4.39%, 4.68%
-   * - ``scripts/report_ir_activity.tcl``
+   * - ``scripts/report_ir_activity.tcl`` on R19's final database
      - TT, OpenSTA's default activity
      - 337.2 mW
      - 6.40%, 6.80%
-   * - ``scripts/report_ir_activity.tcl``
+   * - The same
      - TT, every data net at 0.05, 0.4, 1, 2 and 4 transitions per cycle
      - 70.2, 138.6, 290.6, 484.9 and 873.6 mW
      - 0.88%, 0.92%, 1.67%, 1.76% and 2.48% on VDD; 0.79% to 1.81% on VSS

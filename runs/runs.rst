@@ -166,6 +166,16 @@ are not measured before the clock tree and routing.
      - 0
      - 0 router markers; drc 0 violations
      - 19,625 cells and 3,792 macros (sign-off)
+   * - R19
+     - release 1.0 from a clean clone (143,142 cells); ECO 1: 1,027 new cells
+     - release 1.0 to the views (final +6.1 at SS); ECO 1 spliced and routed, TT round
+       passed, FF func round stopped with 520 router markers
+     - +6.1 (final stage, SS)
+     - 0
+     - release 1.0 as R18; ECO 1: 57 hold buffers at FF, not routed
+     - 0
+     - splice 0 markers; ECO 1 FF func 520 markers
+     - release 1.0 sign-off running at the time of writing
 
 R01 (model accuracy) and R05 (mutant survivors) are not flow runs. R07's and R08's tree figures
 are in their records; R08a and R08b are clock-tree variants that R08c replaced.

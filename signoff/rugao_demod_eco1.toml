@@ -81,31 +81,42 @@ reason = "each reset pin is asynchronous and enters its own two-flop synchronize
 # pins need no entry of their own there.
 
 # Release 1.0's final database, from which the ECO starts
+# Placement is not kept: the timing round at TT splits a leaf whose clock pins
+# pass 55 ps, and moves the release leaf buffer to the middle of its half
+# (five leaves in R19, from the sinks that the new flops added). The goal on
+# cells_moved bounds it instead.
 [frozen]
 start = "build/flow/final/rugao_demod.odb"
-keep = ["pins", "pin_order", "outline", "placement"]
+keep = ["pins", "pin_order", "outline"]
 except = ["FILLER*"]
 reason = "fill cells carry no logic; the splice and each timing round take them out and fill the rows again once the new cells are placed, so every fill cell is removed and placed anew under another name"
 
 # Size of the change
 # The netlist change, counted before it is applied: 1,027 cells from the new
-# modules' synthesis, up to 30 inverters where a release register's output is
-# taken with no inverter on it (28 on R18's database), and the timing rounds'
-# hold and repair buffers, bounded at four for each of the 140 new flops.
+# modules' synthesis and 28 inverters where a release register's output had
+# none (1,055, R19), and the timing rounds' hold and repair buffers, bounded at
+# four for each of the 140 new flops.
 [[goal]]
 figure = "cells_added"
-max = 1617
+max = 1615
 
 [[goal]]
 figure = "cells_removed"
 max = 0
 
-# Nets whose wires change: the splice's new and changed nets and the nets of
-# cells within 1 um of a new cell, about eight for each of the 1,057 new
-# cells, and the timing rounds' nets, bounded at 2,000.
+# One release leaf buffer for each of the 74 leaves that took new sinks, and
+# one resized or moved driver for each new flop
+[[goal]]
+figure = "cells_moved"
+max = 214
+
+# The splice's 1,444 changed nets and the nets of cells within 1 um of a new
+# cell (3,349 in all, R19), and each timing round's reroutes, bounded at 2,500
+# for each of the three rounds that routed in the release (TT func, FF func,
+# FF shift)
 [[goal]]
 figure = "nets_rerouted"
-max = 10500
+max = 10849
 
 # Hand-off views of release 1.1
 [[rebuilt]]

@@ -1,0 +1,121 @@
+R19: release 1.0 rebuilt from a clean clone, and ECO 1 on its final database
+============================================================================
+
+R19 is the first build of release 1.1. A fresh clone (commit 4e1ac08, whose release
+stages are those of a592339) with an empty build folder built release 1.0 with ``make final
+views runs/routed.png NUM_CORES=12``, and ``make signoff NUM_CORES=12 SIGNOFF_JOBS=6
+SIGNOFF_ARGS=--record`` then went on from it (at 079a09f). Every stage took 12 threads.
+The ECO's timing round at FF stopped with router markers, so release 1.1 was neither
+finished nor signed off in this run; release 1.0's own sign-off ran on the rebuilt
+database beside it.
+
+Release 1.0
+-----------
+
+Stage times on the otherwise idle machine: synthesis 293 s, floorplan 14 s, grid 81 s,
+scan 12 s, placement 649 s, tree 246 s, hold 87 s, global route 693 s, detailed route
+1,675 s, timing ECO 3,366 s (extraction 49 s, TT func 893 s, TT shift 75 s, FF func
+1,083 s, FF shift 1,092 s, SS func 89 s, SS shift 84 s), final stage 430 s, views 76 to
+113 s a corner.
+
+The first ECO stage was killed by the kernel for memory in its FF func round
+(``Out of memory: Killed process 23749 (openroad.bin) ... anon-rss:26945516kB``): a test of
+the ECO's splice, with its own detailed router (23.5 GB), ran beside it on the 47 GB
+machine. ``make signoff`` ran the ECO stage again from its extraction; every stage before
+it was reused because the content of its inputs had not changed. Since then ``make
+signoff`` builds the ECO alone, after release 1.0, and only the sign-off runs go side by
+side.
+
+The final stage gave the figures of R18 again::
+
+  final: setup clk_core  to clk_core  WNS      6.1 ps  TNS        0.0 ps  failing 0
+  final: hold  clk_core  to clk_core  WNS     29.2 ps  TNS        0.0 ps  failing 0
+  final: clk_half  slow  registers    201  insertion  250.4 to  283.2 ps, mean  276.0  skew  32.9 ps
+  final: ir VDD worst drop 27.7 mV, 4.39% of 0.63 V
+  final: ir VSS worst drop 29.5 mV, 4.68% of 0.63 V
+
+The drop that the final stage prints is at SS with OpenSTA's default activity; the
+integration notes compare it with sign-off's figure at the workload's activity and give
+the drop against activity (``scripts/report_ir_activity.tcl`` on this database).
+
+ECO 1
+-----
+
+The patch (eco/rugao_demod_eco1.patch) was applied to a copy. On the patched RTL, before
+any layout: ``signoff run signoff/rugao_demod_eco1.toml --only lock,design,bench`` passed
+lock 2/2, design 14/14 and bench 15/15 (12 runs, the new one test=saturated), and
+``--only coverage,mutants`` passed with 99.43% of lines and 98.63% of branches, and 27 of
+the drawn 30 and 17 of 20 control mutants caught. The survivors are release 1.0's six;
+the three mutants drawn in the new modules were caught. The counter's unit bench passed
+(saturation at 2^24 - 1 held for 100,000 more reads of 12).
+
+Synthesis of the patched RTL gave 143,890 cells against the release's 143,142. The new
+modules alone gave 1,027 cells, 140 of them flops. The splice (1,307 s, 25.5 GB)::
+
+  eco1: 173 port bits joined to release nets, 28 register outputs inverted
+  eco1: 1055 cells added, 140 of them scan flops
+  eco1: new cells legalized, at most 14.3 um from their first place
+  eco1: 639 ungated clk_core leaves
+  eco1: 140 flops on 13 chains and 74 leaves
+  eco1: 1444 nets changed, 3349 routed again with the nets of nearby cells
+  eco1: 0 router markers left (route_drc_eco1.rpt)
+  eco1: 0 antenna violations
+
+Twelve chains took 10 new flops (1,040 each), the chain of 1,018 took 22 (1,040) and one
+took 8 (1,038); three kept 1,030. Every new flop sits between two flops of its own leaf.
+The leaves that took new sinks hold 25 or 26 after it. The line ``cells_added -622376``
+in the splice's eco1_change.txt is wrong: the script counts the instances before it
+removes the fill cells. The 1,055 printed above is right. The fix waits for the next
+change of the splice script, since it reruns the splice.
+
+The timing rounds on the spliced database::
+
+  eco: typical_func worst setup 161.4 ps, worst hold -14.0 ps (margin 5), 171 slew and 0 capacitance violations, 39 clock pins over 55.0 ps
+  eco: typical_func added 40 instances, 49 new, resized or moved
+  eco: typical_func 0 router markers left (route_drc_typical_func.rpt)
+  eco: typical_func worst setup 159.8 ps, worst hold 6.8 ps (margin 5), 0 slew and 0 capacitance violations, 0 clock pins over 55.0 ps
+  eco: typical_shift worst setup 814.2 ps, worst hold 6.8 ps (margin 5), ...
+  eco: fast_func worst setup 227.5 ps, worst hold -2.9 ps (margin 10), 0 slew and 0 capacitance violations, 0 clock pins over 55.0 ps
+  eco: fast_func added 57 instances, 57 new, resized or moved
+  [ERROR DRT-1231] Pin u_eq/pilot_value\[337\]$_DFFE_PP_/SE does not have access point
+  eco: fast_func detailed route stopped on pins without access point, 1 more nets routed again: net568
+  eco: fast_func 520 router markers left (route_drc_fast_func.rpt)
+
+At TT the leaves with 26 sinks put 39 clock pins over the ECO's 55 ps, and the round split
+five leaves (13 and 13 sinks each). Each split moves the release leaf buffer to the
+middle of its half, so the ECO moves release cells after all, and [frozen] cannot keep
+placement; signoff/rugao_demod_eco1.toml has to give cells_moved a bound instead. The 171
+slew misses at TT were repaired in the same round.
+
+The FF func round placed 57 hold buffers (-2.9 ps on five clk_core endpoints). Its
+detailed route stopped on the SE pin of a pilot capture flop at (167.5, 62.9) um, which
+no new cell is near; net568 is that flop's scan-enable net, 31 pins. With its wires
+destroyed and routed again, 520 markers stayed through every iteration (183 end-of-line
+keep-out, 154 shorts, 78 spacing), 301 of them between x 160 and 180 um and y 130 and
+140 um. Every new cell lies in that corner of the block (on the database before the
+round)::
+
+  u_csr_saturated     364 cells  x 152.0 to 179.3 um  y 121.8 to 146.6 um
+  u_demap_saturated   485 cells  x 151.7 to 179.0 um  y 116.1 to 144.4 um
+  u_llrbuf_saturated  178 cells  x 153.7 to 178.6 um  y 122.3 to 145.0 um
+  eco1_output          28 cells  x 151.4 to 171.0 um  y 122.6 to 144.7 um
+
+The splice's first placement averages each new cell over its fixed points and then, for
+30 passes, over its neighbours. The new modules are joined to one another, so the passes
+drew all 1,055 cells into one cluster of about 28 x 30 um, and the legalizer packed them
+into the free sites there. The most likely cause of the markers is that dense patch of
+new cells and nets, made denser by the FF func round's 57 hold buffers; it is not yet
+shown, since no congestion map of that round was read. The next splice should keep
+each module near the release registers it joins (weighting the fixed points, or fewer
+passes) and give the new cells more room.
+
+Open after R19
+--------------
+
+- ECO 1's placement: spread the new cells near the registers they join, then splice,
+  route and run the rounds again.
+- [frozen] and the goals of the ECO configuration: placement cannot be kept (leaf
+  splits), and nets_rerouted has to take the rounds' reroutes (2,438 at TT, 2,441 at FF
+  func before it stopped) beside the splice's 3,349.
+- Sign-off of release 1.1, its record, the ECO's checks (four-state run of its netlist,
+  scan shift, clock tree) and reports were not run.

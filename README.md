@@ -28,6 +28,20 @@ differ from them by under 0.1% (cell area 19,625 against 19,621.5 um2, wire 658.
 failed only because its pending row had nothing left to excuse) had its record undone by
 a checkout in the build clone before it was committed.
 
+Release 1.1 is in progress and not signed off. It adds the SATURATED register (count
+of saturated LLRs of the last completed packet, at 0x020) as a functional ECO on
+release 1.0's final database: the RTL, model and bench changes are a patch in eco/ that
+`make` applies to a copy, the new modules are synthesized alone and spliced into the
+release's database, and `signoff/rugao_demod_eco1.toml` signs it off with the same
+limits and a `[frozen]` table (flow/README.rst, Functional ECO 1). On the patched RTL
+the ECO configuration's lock, design and bench pass (15 of 15 bench items), coverage is
+99.43% of lines and 98.63% of branches, and 27 of 30 and 17 of 20 control mutants are
+caught. R19 ([runs/r19_release11.rst](runs/r19_release11.rst)) rebuilt release 1.0 from
+a clean clone with an empty build folder, spliced the ECO's 1,055 cells and routed them
+with 0 markers, and passed the ECO's timing round at TT; its round at FF stopped with 520
+router markers where the splice had packed every new cell into one 28 x 30 um patch. The
+splice's placement is the next change.
+
 ## RTL freeze
 
 The RTL is frozen at commit ed5c151 ("RTL: size registers to their value ranges and
@@ -86,18 +100,20 @@ The project needs the installed tools of this machine: OpenROAD-flow-scripts
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement (legalized, without repair), `signoff run --early` on that database, and the floorplan and scan check with its fault demonstration |
+| `make ci` | the test command: `signoff run --only lock,design,bench,mutants,coverage`, the ECO configuration's lock, design and bench on the patched RTL, the flow through global placement (legalized, without repair), `signoff run --early` on that database, and the floorplan and scan check with its fault demonstration |
 | `make place` | ORFS synthesis, then the project's floorplan, power grid, scan and placement stages |
 | `make timing-func` | func-mode timing of the placed database, as sign-off times it |
 | `make cts`, `make hold`, `make grt`, `make route`, `make eco`, `make final`, `make views` | clock tree, hold repair, global and detailed routing, timing ECO, final database and GDS, hand-off views |
 | `make timing-pairs` | func-mode setup at SS and hold at FF of each pair of clocks on the final database, with the worst path of each |
-| `make signoff` | every stage to GDS and the views, the pictures, then `signoff run` beside `make reports checks`; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | every stage of release 1.0 to GDS and the views, the pictures, then ECO 1 on that database, then both `signoff run` configurations side by side with `make reports checks` and `make checks-eco1`; `SIGNOFF_ARGS=--record` renews runs/signoff.csv for both |
+| `make eco1` | release 1.1: the patch in eco/ applied to a copy, the new modules synthesized alone, spliced into release 1.0's final database and routed, then the timing ECO, final stage and views under build/flow_eco1 |
+| `make checks-eco1`, `make reports-eco1` | four-state runs of the patched RTL and of the ECO's final netlist, scan shift through every chain, clock tree, the counter's unit bench; timing of the new paths, the block's worst paths before and after, clock-pin slew of the leaves with new sinks |
 | `make reports` | timing of each mode and corner (slack of each clock pair, worst paths), insertion delay and skew of each clock, and the bench's latency of each modulation, under build/reports |
 | `make release-views` | copies the abstract and the timing models from the final folder to views/ for committing |
 | `make image-units`, `make image-routed` | the layout by unit (runs/units.png) and the routed wires (runs/routed.png) |
 | `make checks` | the project's own checks: clock tree, cells, pilot loop, scan shift, four-state runs of the RTL and of the final netlist, and the timing models' port paths against flat timing (`check-model`); `make checks-faults` shows each failing on a bad input |
 | `model/run_selftest.sh`, `model/run_accuracy.sh` | reference model self-test and accuracy study |
-| `tests/unit/run_*.sh` | unit benches of the FFT, back end, rate buffer and control units |
+| `tests/unit/run_*.sh` | unit benches of the FFT, back end, rate buffer and control units, and of ECO 1's saturated counter (`run_saturated.sh`, on the patched copy) |
 
 `.ci/run` calls `make ci` with an empty HOME: three parts side by side, the sign-off
 checks on 8 threads and the flow on 6. A run on a clean clone of commit 4d6e130 passed
@@ -120,11 +136,24 @@ of bf76a47, passed in 31 minutes (1,848 s) beside R16's ECO stage.
 
 Nothing stands in `signoff/pending`. What remains open or is weak:
 
-- R18's database was built in three runs over several commits (R16 to placement on a
-  clean clone, R17 from the tree to routing, R18 from the ECO on), each stage rebuilt
-  when the content of its inputs changed and reused otherwise. One uninterrupted `make
-  signoff` from an empty build folder on the release commit has not been run; it takes
-  about nine hours on this machine.
+- Release 1.0 was rebuilt from a clean clone with an empty build folder in R19, on an
+  otherwise idle machine: synthesis to the views in about three hours with 12 threads,
+  with the final stage's figures equal to R18's (setup +6.1 ps at SS, clk_half skew
+  32.9 ps). Its ECO stage ran twice, because the first was killed for memory beside a
+  test of the ECO 1 splice. The nine hours given before came from runs that shared the
+  machine.
+- Release 1.1 (ECO 1) is not finished: the timing round at FF stops with router markers
+  in the patch where the splice packed the new cells (R19 record). Its sign-off, the
+  four-state run of its netlist, its scan shift, its clock tree and its reports have not
+  run. The `[frozen]` goals of its configuration come from R19's splice and TT round and
+  are unchecked.
+- The splice writes a wrong cells_added line (-622,376) into eco1_change.txt, because it
+  counts the instances before it removes the fill cells; the figure it prints (1,055) is
+  right. The fix waits for the splice's placement change, since any edit reruns it.
+- At 64-QAM the bench reaches about 42% saturated LLRs at most (1,691 of 4,032 in its
+  packet): one of the three metrics of each 64-QAM point is about 0.154 times the channel
+  gain, which a 10-bit input cannot push past 31. "Nearly all saturated" is shown for
+  SQPSK, QPSK and 16-QAM (100%) and by the counter's unit bench.
 
 - The tree stage still hangs each macro clock pin from its nearest register leaf; the
   timing ECO corrects a pin that this leaves more than 20 ps late (the two LLR regfiles'
@@ -177,4 +206,7 @@ Nothing stands in `signoff/pending`. What remains open or is weak:
 - Comments in `flow/settings.tcl` ("short M7 straps") and in both SDC files (scan_en
   load counts of earlier netlists) are out of date. They are inputs of every stage, so
   they are left until the next change that rebuilds from the floorplan anyway.
-- CI took 29 minutes in its dry run, against the 20 aimed at (see Running it).
+- CI took 29 minutes in its dry run, against the 20 aimed at (see Running it). The last
+  landing's CI run passed in 1,343 s. CI now also runs the ECO configuration's lock,
+  design and bench on the patched RTL, which took 36 s on 3 threads alone (R19); no
+  dry run of the whole CI was made since.
