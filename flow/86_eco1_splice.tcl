@@ -55,10 +55,10 @@ foreach net [$block getNets] {
     dict set terms_before [$net getName] [net_terms $net]
   }
 }
-set instances_before [llength [$block getInsts]]
 
 # Start the incremental route before the change
 remove_fillers
+set instances_before [llength [$block getInsts]]
 global_route -start_incremental
 
 # Index the release's registers by name without the mapping suffix
@@ -146,18 +146,18 @@ foreach port $ports {
   if {[dict exists $register_ports $base]} {
     set inst [register [bit_name [dict get $register_ports $base] $index]]
     set net [register_output $inst]
-    dict set anchors $net_name [list [$inst getLocation]]
+    dict set anchors [$net getName] [list [$inst getLocation]]
   } elseif {$base in $top_ports} {
     set net [$block findNet $base]
     if {$net eq "NULL"} {
       error "eco1: no release net $base"
     }
     set driver [$net getFirstOutput]
-    dict set anchors $net_name [list [[$driver getInst] getLocation]]
+    dict set anchors [$net getName] [list [[$driver getInst] getLocation]]
   } elseif {[dict exists $input_ports $base]} {
     set inst [register [bit_name [dict get $input_ports $base] $index]]
     set net [[$inst findITerm D] getNet]
-    dict set anchors $net_name [list [$inst getLocation]]
+    dict set anchors [$net getName] [list [$inst getLocation]]
   } elseif {[dict exists $cut_ports $base]} {
     lassign [dict get $cut_ports $base] register_name register_index merged
     set inst [register [bit_name $register_name [expr {$index eq "" ? $register_index : $index}]]]
@@ -165,7 +165,7 @@ foreach port $ports {
     set net [$pin getNet]
     set merged_name [expr {$index eq "" ? $merged : "$merged\[$index\]"}]
     dict set cut_pins $merged_name $pin
-    dict set anchors $net_name [list [$inst getLocation]]
+    dict set anchors [$net getName] [list [$inst getLocation]]
     dict set anchors $merged_name [list [$inst getLocation]]
   } else {
     continue
@@ -222,12 +222,21 @@ foreach inst $added_inverters {
 global_connect
 puts "eco1: [llength $new_insts] cells added, [llength $new_flops] of them scan flops"
 
-# Place each new cell at the middle of what it connects to
+# Place each new cell near the release registers it joins
 # Release pins are fixed points: a register's place for the nets taken from
-# registers, the D input's register for the cut nets. New cells start at the
-# middle of their fixed points and move to the middle of their neighbours.
+# registers, the D input's register for the cut nets. Each cell starts at the
+# middle of its module's fixed points and moves toward the middle of its own
+# fixed points and its new neighbours, a fixed point weighing four neighbours.
+# Weighted equally, the neighbours drew all of R19's new cells into one patch
+# of 28 x 30 um, 100 um from the demapper registers that most of them read,
+# and the FF timing round could not route it.
+set fixed_weight 4.0
+proc module_of {inst} {
+  return [lindex [split [regsub {_[0-9]+$} [$inst getName] {}] /] 0]
+}
 set positions {}
 set fixed {}
+set module_points {}
 foreach inst $new_insts {
   set points {}
   foreach iterm [$inst getITerms] {
@@ -239,33 +248,46 @@ foreach inst $new_insts {
     }
   }
   dict set fixed [$inst getName] $points
+  dict lappend module_points [module_of $inst] {*}$points
+}
+proc middle {points} {
+  set n [llength $points]
+  return [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double($n)}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double($n)}]]
 }
 set all_points {}
-dict for {name points} $fixed {
+dict for {module points} $module_points {
   lappend all_points {*}$points
 }
-set middle_x [expr {[tcl::mathop::+ {*}[lmap point $all_points {lindex $point 0}]] / double([llength $all_points])}]
-set middle_y [expr {[tcl::mathop::+ {*}[lmap point $all_points {lindex $point 1}]] / double([llength $all_points])}]
 foreach inst $new_insts {
-  dict set positions [$inst getName] [list $middle_x $middle_y]
+  set module [module_of $inst]
+  if {[dict exists $module_points $module] && [llength [dict get $module_points $module]] > 0} {
+    dict set positions [$inst getName] [middle [dict get $module_points $module]]
+  } else {
+    dict set positions [$inst getName] [middle $all_points]
+  }
 }
-for {set pass 0} {$pass < 30} {incr pass} {
+for {set pass 0} {$pass < 10} {incr pass} {
   foreach inst $new_insts {
-    set points [dict get $fixed [$inst getName]]
+    set own [dict get $fixed [$inst getName]]
+    set x [expr {$fixed_weight * [tcl::mathop::+ 0 {*}[lmap point $own {lindex $point 0}]]}]
+    set y [expr {$fixed_weight * [tcl::mathop::+ 0 {*}[lmap point $own {lindex $point 1}]]}]
+    set weight [expr {$fixed_weight * [llength $own]}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$iterm isSpecial] || ![dict exists $eco_nets [$net getName]]} continue
       foreach other [$net getITerms] {
         set other_inst [$other getInst]
         if {$other_inst ne $inst && [dict exists $positions [$other_inst getName]]} {
-          lappend points [dict get $positions [$other_inst getName]]
+          lassign [dict get $positions [$other_inst getName]] other_x other_y
+          set x [expr {$x + $other_x}]
+          set y [expr {$y + $other_y}]
+          set weight [expr {$weight + 1.0}]
         }
       }
     }
-    if {[llength $points] == 0} continue
-    dict set positions [$inst getName] [list \
-      [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}] \
-      [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]]
+    if {$weight == 0} continue
+    dict set positions [$inst getName] [list [expr {$x / $weight}] [expr {$y / $weight}]]
   }
 }
 foreach inst $new_insts {
@@ -298,6 +320,18 @@ foreach inst $new_insts {
   set moved [expr {max($moved, abs($new_x - $x) + abs($new_y - $y))}]
 }
 puts [format "eco1: new cells legalized, at most %.1f um from their first place" [$block dbuToMicrons [expr {round($moved)}]]]
+foreach module [dict keys $module_points] {
+  set xs {}
+  set ys {}
+  foreach inst $new_insts {
+    if {[module_of $inst] ne $module} continue
+    lassign [$inst getLocation] x y
+    lappend xs [$block dbuToMicrons $x]
+    lappend ys [$block dbuToMicrons $y]
+  }
+  puts [format "eco1: %s %d cells at x %.1f to %.1f um, y %.1f to %.1f um" $module [llength $xs] \
+    [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+}
 
 # Find the ungated leaves of clk_core
 # A leaf is a net of the tree that clocks registers; it is ungated when buffers

@@ -64,9 +64,9 @@ modules alone gave 1,027 cells, 140 of them flops. The splice (1,307 s, 25.5 GB)
 Twelve chains took 10 new flops (1,040 each), the chain of 1,018 took 22 (1,040) and one
 took 8 (1,038); three kept 1,030. Every new flop sits between two flops of its own leaf.
 The leaves that took new sinks hold 25 or 26 after it. The line ``cells_added -622376``
-in the splice's eco1_change.txt is wrong: the script counts the instances before it
-removes the fill cells. The 1,055 printed above is right. The fix waits for the next
-change of the splice script, since it reruns the splice.
+in the splice's eco1_change.txt was wrong: the script counted the instances before it
+removed the fill cells. The 1,055 printed above is right, and the script is corrected
+(below).
 
 The timing rounds on the spliced database::
 
@@ -114,6 +114,30 @@ Open after R19
 
 - ECO 1's placement: spread the new cells near the registers they join, then splice,
   route and run the rounds again.
+
+The splice's placement after R19
+--------------------------------
+
+Reading the release registers that the new modules join showed why the cells packed:
+the fixed points were looked up by the new netlist's port names, while the nets that
+carry them have the release's names, so only the reset nets counted as fixed and the
+passes drew every cell to the middle. The splice now keys each fixed point by the
+release net's name, starts each module at the middle of its own fixed points, weighs a
+fixed point as four neighbours, and stops after 10 passes; its count of added cells now
+follows the removal of the fill cells. Placed and legalized on R19's release database,
+without routing (``flow/86_eco1_splice.tcl`` up to the leaves, a test outside the
+flow)::
+
+  eco1: new cells legalized, at most 7.4 um from their first place
+  eco1: u_csr_saturated 364 cells at x 99.2 to 172.0 um, y 99.6 to 146.3 um
+  eco1: u_demap_saturated 485 cells at x 167.6 to 259.6 um, y 73.2 to 109.1 um
+  eco1: u_llrbuf_saturated 178 cells at x 159.6 to 195.8 um, y 104.8 to 125.5 um
+  eco1: eco1_output 28 cells at x 94.6 to 193.1 um, y 114.5 to 146.1 um
+
+The demapper's registers that the hit count reads lie at x 232 to 262 um, y 67 to 88 um,
+the register file's read data registers at x 162 to 172 um, y 142 to 146 um, and the
+context tags at x 90 to 107 um, y 111 to 129 um. The splice, its routing and the rounds
+have not been run with this placement.
 - [frozen] and the goals of the ECO configuration: placement cannot be kept (leaf
   splits), and nets_rerouted has to take the rounds' reroutes (2,438 at TT, 2,441 at FF
   func before it stopped) beside the splice's 3,349.

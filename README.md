@@ -39,8 +39,8 @@ the ECO configuration's lock, design and bench pass (15 of 15 bench items), cove
 caught. R19 ([runs/r19_release11.rst](runs/r19_release11.rst)) rebuilt release 1.0 from
 a clean clone with an empty build folder, spliced the ECO's 1,055 cells and routed them
 with 0 markers, and passed the ECO's timing round at TT; its round at FF stopped with 520
-router markers where the splice had packed every new cell into one 28 x 30 um patch. The
-splice's placement is the next change.
+router markers where the splice had packed every new cell into one 28 x 30 um patch.
+That placement is now corrected and awaits its run.
 
 ## RTL freeze
 
@@ -147,9 +147,10 @@ Nothing stands in `signoff/pending`. What remains open or is weak:
   four-state run of its netlist, its scan shift, its clock tree and its reports have not
   run. The `[frozen]` goals of its configuration come from R19's splice and TT round and
   are unchecked.
-- The splice writes a wrong cells_added line (-622,376) into eco1_change.txt, because it
-  counts the instances before it removes the fill cells; the figure it prints (1,055) is
-  right. The fix waits for the splice's placement change, since any edit reruns it.
+- The splice's placement is corrected after R19 (its fixed points had been looked up by
+  the wrong net names, so every new cell was drawn into one patch), and tested only up
+  to legalization: the modules now lie beside the registers they join (R19 record). The
+  splice, its routing and the timing rounds have not run with it.
 - At 64-QAM the bench reaches about 42% saturated LLRs at most (1,691 of 4,032 in its
   packet): one of the three metrics of each 64-QAM point is about 0.154 times the channel
   gain, which a 10-bit input cannot push past 31. "Nearly all saturated" is shown for
