@@ -199,10 +199,10 @@ Liberty power, and the channel store at 5 mW.
      - 2.5% of the supply
    * - SRAM allowance on top of the Liberty power
      - 29 mW (eight macros at 3 mW, the channel store at 5 mW)
-   * - Power at the workload's activity, with the allowance (R18 release sign-off run)
+   * - Power at the workload's activity, with the allowance (R18 release sign-off run, R19 alike)
      - 129.8 mW
-   * - Worst static drop at TT, VDD and VSS (R18 release sign-off run)
-     - 0.98% and 0.74%
+   * - Worst static drop at TT, VDD and VSS (R18 release sign-off run, R19 alike)
+     - 0.98% and 0.74%, both at an SRAM
 
 The drop depends far more on where the switching is than on the total power, so the
 figures below give the activity that each assumes. Sign-off's figure, at the workload's
@@ -217,7 +217,7 @@ pessimistic estimate for floorplanning and not the block's drop in use.
      - Corner and activity
      - Power
      - VDD, VSS
-   * - Sign-off ir (the limit's figure, R18 release run)
+   * - Sign-off ir (the limit's figure, R18 and R19)
      - TT, the workload's activity (bench run test=workload)
      - 129.8 mW
      - 0.98%, 0.74%

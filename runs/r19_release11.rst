@@ -6,8 +6,8 @@ stages are those of a592339) with an empty build folder built release 1.0 with `
 views runs/routed.png NUM_CORES=12``, and ``make signoff NUM_CORES=12 SIGNOFF_JOBS=6
 SIGNOFF_ARGS=--record`` then went on from it (at 079a09f). Every stage took 12 threads.
 The ECO's timing round at FF stopped with router markers, so release 1.1 was neither
-finished nor signed off in this run; release 1.0's own sign-off ran on the rebuilt
-database beside it.
+finished nor signed off in this run; release 1.0's own sign-off then ran on the rebuilt
+database and passed.
 
 Release 1.0
 -----------
@@ -37,6 +37,20 @@ The final stage gave the figures of R18 again::
 The drop that the final stage prints is at SS with OpenSTA's default activity; the
 integration notes compare it with sign-off's figure at the workload's activity and give
 the drop against activity (``scripts/report_ir_activity.tcl`` on this database).
+
+Release 1.0's sign-off on the rebuilt database (``make -j 2 signoff-command
+reports-checks NUM_CORES=12 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record``, once the ECO had
+stopped; 31 minutes)::
+
+  SIGNOFF PASS rugao_demod: 29 passed; not applicable: lock, frozen, antenna, levels, record
+  figures: ... cell_area_um2=19625 wire_length_um=6.5883e+05 power_mw=129.76 period_ns=0.947 setup_slack_ns=0.006136 hold_slack_ns=0.010009 ...
+  PASS  ir           drop/VDD 0.98129 % (at most 2.5), 6.87 mV at u_fft/g_stage[2]...u_macro (68.386, 132.768)
+
+The lock was not compared, because the clone had no lock beside it when the run began;
+``signoff run --only lock`` on the clone passed 2 of 2 afterwards. ``make reports checks``
+passed beside it (clock tree, cells, pilot loop, four-state runs of the RTL and the final
+netlist with 19 control outputs known, scan shift through 16 chains, timing models).
+runs/signoff.csv is this run's record.
 
 ECO 1
 -----

@@ -175,7 +175,7 @@ are not measured before the clock tree and routing.
      - release 1.0 as R18; ECO 1: 57 hold buffers at FF, not routed
      - 0
      - splice 0 markers; ECO 1 FF func 520 markers
-     - release 1.0 sign-off running at the time of writing
+     - 19,625 cells and 3,792 macros (release 1.0 sign-off, SIGNOFF PASS)
 
 R01 (model accuracy) and R05 (mutant survivors) are not flow runs. R07's and R08's tree figures
 are in their records; R08a and R08b are clock-tree variants that R08c replaced.

@@ -21,12 +21,13 @@ shift mode as sign-off does (R17's sign-off had failed hold in shift mode at FF,
 on six csr inputs, which its shift rounds never saw) and raised them to +10.0 ps with 48
 hold buffers; and it hangs the two LLR regfiles' read clocks one tree level nearer the
 root, which takes clk_half's skew from 80.8 to 32.9 ps. Nothing stands in signoff/pending.
-In runs/signoff.csv, setup and hold slack were written by `signoff run --only slack
---record` on R18's build; its other figures are from R17's recorded full run, and R18's
-differ from them by under 0.1% (cell area 19,625 against 19,621.5 um2, wire 658.8 against
-658.6 mm). R18's own full `make signoff SIGNOFF_ARGS=--record` run (29 passed; slack
-failed only because its pending row had nothing left to excuse) had its record undone by
-a checkout in the build clone before it was committed.
+runs/signoff.csv now comes from one full run: R19's sign-off of release 1.0 on its
+clean rebuild (`signoff run --record` inside `make signoff`), which ended "SIGNOFF PASS
+rugao_demod: 29 passed; not applicable: lock, frozen, antenna, levels, record" with
+every figure equal to R18's (setup +6.136 ps, hold +10.009 ps, 129.76 mW, cell area
+19,625 um2, wire 658.8 mm, drop 0.98% and 0.74%). Its lock check found no lock beside
+that clone and did not compare; `signoff run --only lock` on the same clone then passed
+2 of 2.
 
 Release 1.1 is in progress and not signed off. It adds the SATURATED register (count
 of saturated LLRs of the last completed packet, at 0x020) as a functional ECO on
