@@ -40,7 +40,7 @@ the drop against activity (``scripts/report_ir_activity.tcl`` on this database).
 
 Release 1.0's sign-off on the rebuilt database (``make -j 2 signoff-command
 reports-checks NUM_CORES=12 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record``, once the ECO had
-stopped; 31 minutes)::
+stopped; 34 minutes)::
 
   SIGNOFF PASS rugao_demod: 29 passed; not applicable: lock, frozen, antenna, levels, record
   figures: ... cell_area_um2=19625 wire_length_um=6.5883e+05 power_mw=129.76 period_ns=0.947 setup_slack_ns=0.006136 hold_slack_ns=0.010009 ...
