@@ -150,8 +150,28 @@ flow)::
 
 The demapper's registers that the hit count reads lie at x 232 to 262 um, y 67 to 88 um,
 the register file's read data registers at x 162 to 172 um, y 142 to 146 um, and the
-context tags at x 90 to 107 um, y 111 to 129 um. The splice, its routing and the rounds
-have not been run with this placement.
+context tags at x 90 to 107 um, y 111 to 129 um.
+
+R19 then ran ``make eco1 NUM_CORES=12`` again on the clone at dafbbfd, from the splice on
+(the cells and the patched synthesis were reused)::
+
+  eco1: new cells legalized, at most 7.4 um from their first place
+  eco1: 140 flops on 14 chains and 74 leaves
+  eco1: 1465 nets changed, 8072 routed again with the nets of nearby cells
+  eco1: 0 router markers left (route_drc_eco1.rpt)
+  eco1: 0 antenna violations
+  eco1 splice: 974.05 s, 25101812 kB
+  eco: typical_func worst setup 159.5 ps, worst hold -8.2 ps (margin 5), 0 slew and 0 capacitance violations, 28 clock pins over 55.0 ps
+  eco: typical_func added 2 instances, 4 new, resized or moved
+  eco: typical_func 0 router markers left (route_drc_typical_func.rpt)
+  eco: typical_func worst setup 159.5 ps, worst hold 6.3 ps (margin 5), 0 slew and 0 capacitance violations, 0 clock pins over 55.0 ps
+  eco: typical_shift worst setup 816.2 ps, worst hold 6.3 ps (margin 5), 0 slew and 0 capacitance violations, 0 clock pins over 55.0 ps
+
+eco1_change.txt now reads cells_added 1055 (1,027 from the netlist and 28 inverters).
+Eleven chains took 10 new flops, the chain of 1,018 took 18 (1,036), and two took 8 and
+4; 64 leaves went from 24 to 26 sinks and 8 to 25. With the cells spread, the TT round
+found no slew miss (171 before) and split two leaves (five before), each moving its
+release leaf buffer.
 - [frozen] and the goals of the ECO configuration: placement cannot be kept (leaf
   splits), and nets_rerouted has to take the rounds' reroutes (2,438 at TT, 2,441 at FF
   func before it stopped) beside the splice's 3,349.
