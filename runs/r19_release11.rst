@@ -127,7 +127,8 @@ Open after R19
 --------------
 
 - ECO 1's placement: spread the new cells near the registers they join, then splice,
-  route and run the rounds again.
+  route and run the rounds again (done below; the FF round then missed hold on three new
+  chain links).
 
 The splice's placement after R19
 --------------------------------
@@ -172,6 +173,30 @@ Eleven chains took 10 new flops, the chain of 1,018 took 18 (1,036), and two too
 4; 64 leaves went from 24 to 26 sinks and 8 to 25. With the cells spread, the TT round
 found no slew miss (171 before) and split two leaves (five before), each moving its
 release leaf buffer.
+
+The FF func round then routed with 0 markers, and left three hold misses::
+
+  eco: fast_func worst setup 226.7 ps, worst hold -2.7 ps (margin 10), 0 slew and 0 capacitance violations, 0 clock pins over 55.0 ps
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+  eco: fast_func added 98 instances, 98 new, resized or moved
+  eco: fast_func 0 router markers left (route_drc_fast_func.rpt)
+  eco: fast_func worst setup 228.6 ps, worst hold -2.6 ps (margin 10), 0 slew and 0 capacitance violations, 0 clock pins over 55.0 ps
+
+``scripts/report_eco1.tcl`` on that round's database and parasitics (FF, func)::
+
+  block hold                             -2.6 ps  u_llrbuf_saturated/done_saturated[9]$_DFFE_PP_/QN to u_ingress/ing_data[12]$_DFF_P_/SI
+  hold to new registers                  11.1 ps  u_llrbuf_saturated/held[23]$_DFFE_PP_/QN to u_llrbuf_saturated/done_saturated[23]$_DFFE_PP_/D
+  hold to csr response registers         10.5 ps  u_csr_saturated/saturated[6]$_SDFFE_PP0P_/QN to u_csr/csr_rdata[6]$_SDFFE_PP0P_/D
+  setup from new registers              598.9 ps  u_demap_saturated/count[0]$_SDFFE_PP0P_/QN to u_demap_saturated/count[15]$_SDFFE_PP0P_/D
+
+The misses are new chain links: a new flop's QN drives its successor's scan input
+straight, on the same leaf, with no delay. The release's links had their hold buffers
+from the hold stage, and the splice puts the new flop after them, so the link out of
+the new flop has none; the round's hold repair did not mend three of them (TNS -7.5 ps
+before and after). The next splice should give each new link out of a new flop a delay
+cell as the hold stage would, or put the new flop ahead of the link's buffers. The FF
+shift, SS rounds, final stage, views and sign-off of this build were still to run when
+the session ended; they could not have passed with these misses.
 - [frozen] and the goals of the ECO configuration: placement cannot be kept (leaf
   splits), and nets_rerouted has to take the rounds' reroutes (2,438 at TT, 2,441 at FF
   func before it stopped) beside the splice's 3,349.

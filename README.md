@@ -41,7 +41,11 @@ caught. R19 ([runs/r19_release11.rst](runs/r19_release11.rst)) rebuilt release 1
 a clean clone with an empty build folder, spliced the ECO's 1,055 cells and routed them
 with 0 markers, and passed the ECO's timing round at TT; its round at FF stopped with 520
 router markers where the splice had packed every new cell into one 28 x 30 um patch.
-That placement is now corrected and awaits its run.
+With that placement corrected, the splice routed with 0 markers, the TT round passed and
+the FF round routed with 0 markers, but left hold at -2.6 ps on three new scan chain
+links, whose new flop drives its successor's scan input with no delay. A delay cell on
+each new link is the next change; release 1.1's later rounds, views and sign-off have not
+run.
 
 ## RTL freeze
 
@@ -143,15 +147,16 @@ Nothing stands in `signoff/pending`. What remains open or is weak:
   32.9 ps). Its ECO stage ran twice, because the first was killed for memory beside a
   test of the ECO 1 splice. The nine hours given before came from runs that shared the
   machine.
-- Release 1.1 (ECO 1) is not finished: the timing round at FF stops with router markers
-  in the patch where the splice packed the new cells (R19 record). Its sign-off, the
+- Release 1.1 (ECO 1) is not finished: the FF func round misses hold on new chain links
+  (R19 record). Its sign-off, the
   four-state run of its netlist, its scan shift, its clock tree and its reports have not
   run. The `[frozen]` goals of its configuration come from R19's splice and TT round and
   are unchecked.
-- The splice's placement is corrected after R19 (its fixed points had been looked up by
-  the wrong net names, so every new cell was drawn into one patch), and tested only up
-  to legalization: the modules now lie beside the registers they join (R19 record). The
-  splice, its routing and the timing rounds have not run with it.
+- The splice's placement is corrected after R19's first attempt (its fixed points had
+  been looked up by the wrong net names, so every new cell was drawn into one patch).
+  With it the splice, the TT round and the FF func round routed with 0 markers, and the
+  FF func round left hold at -2.6 ps on three new chain links (R19 record). The splice
+  links each new flop into a chain with no hold delay on the link out of it.
 - At 64-QAM the bench reaches about 42% saturated LLRs at most (1,691 of 4,032 in its
   packet): one of the three metrics of each 64-QAM point is about 0.154 times the channel
   gain, which a 10-bit input cannot push past 31. "Nearly all saturated" is shown for
