@@ -168,13 +168,15 @@ are not measured before the clock tree and routing.
      - 19,625 cells and 3,792 macros (sign-off)
    * - R19
      - release 1.0 from a clean clone (143,142 cells); ECO 1: 1,027 new cells
-     - release 1.0 to the views (final +6.1 at SS); ECO 1 spliced and routed, TT round
-       passed, FF func round stopped with 520 router markers
+     - release 1.0 to the views (final +6.1 at SS) and sign-off; ECO 1 spliced and
+       routed, TT round passed, FF func round stopped with 520 router markers; with the
+       placement corrected, FF func routed clean and left hold at -2.6 ps
      - +6.1 (final stage, SS)
      - 0
-     - release 1.0 as R18; ECO 1: 57 hold buffers at FF, not routed
+     - release 1.0 as R18; ECO 1: 98 hold buffers at FF, -2.6 ps on three new chain
+       links
      - 0
-     - splice 0 markers; ECO 1 FF func 520 markers
+     - splice 0 markers; ECO 1 FF func 520 markers, then 0
      - 19,625 cells and 3,792 macros (release 1.0 sign-off, SIGNOFF PASS)
 
 R01 (model accuracy) and R05 (mutant survivors) are not flow runs. R07's and R08's tree figures
