@@ -166,9 +166,11 @@ Nothing stands in `signoff/pending`. What remains open or is weak:
   timing ECO corrects a pin that this leaves more than 20 ps late (the two LLR regfiles'
   read clocks in R18). Moving the rule into the tree stage would rebuild every stage from
   the tree on and was not done.
-- The ECO stage and flow/signoff_views.tcl hold the same code that reads the SEQ views
-  without the clock gate's arc condition. A change to the ECO's script makes the stage run
-  again, so the copy stays until its next change.
+- The ECO stage, flow/signoff_views.tcl and scripts/report_eco1.tcl hold the same code
+  that reads the SEQ views without the clock gate's arc condition, and the ECO 1 splice
+  repeats the ECO round's code that routes changed nets again. A change to the ECO's
+  script makes release 1.0's ECO stage run again, so the copies stay until its next
+  change.
 - A routed ECO round takes about 35 to 40 minutes with 12 threads however small its change
   (R18's TT func round routed 2 nets in 2,388 s), since the detailed router covers the
   whole block.
