@@ -177,6 +177,16 @@ puts "eco1: [dict size $port_nets] port bits joined to release nets, [llength $a
 # Add the cells
 # Each DFFHQN becomes the SDFH of the same drive and Vt, as in the scan stage.
 # Its clock, scan input and scan enable are joined after placement.
+# The release database keeps its module hierarchy, and the new modules have
+# none in it: a new cell or net named u_csr_saturated/x is a top-level object
+# whose name holds the divider. Unescaped, the parasitics reader looks for a
+# module instance u_csr_saturated, finds none, and drops the object's
+# parasitics without an error (STA-1648 and STA-1650, about 2,000 names in each
+# of R19's ECO rounds). The divider is therefore escaped, as in any flat name
+# that holds one; sign-off reads the database flat and restores the plain name.
+proc flat_name {name} {
+  return [string map {/ \\/} $name]
+}
 set new_insts {}
 set new_flops {}
 set eco_nets {}
@@ -186,7 +196,7 @@ proc eco_net {name} {
     return [dict get $port_nets $name]
   }
   if {![dict exists $eco_nets $name]} {
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block [flat_name $name]]
     dict set eco_nets $name $net
     if {[dict exists $cut_pins $name]} {
       set pin [dict get $cut_pins $name]
@@ -206,7 +216,7 @@ foreach cell $cells {
   if {$master eq "NULL"} {
     error "eco1: no master $master_name for $name"
   }
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master [flat_name $name]]
   lappend new_insts $inst
   if {$flop} {
     lappend new_flops $inst
@@ -232,7 +242,7 @@ puts "eco1: [llength $new_insts] cells added, [llength $new_flops] of them scan 
 # and the FF timing round could not route it.
 set fixed_weight 4.0
 proc module_of {inst} {
-  return [lindex [split [regsub {_[0-9]+$} [$inst getName] {}] /] 0]
+  return [lindex [split [regsub {_[0-9]+$} [string map {\\/ /} [$inst getName]] {}] /] 0]
 }
 set positions {}
 set fixed {}
@@ -495,6 +505,54 @@ foreach flop $new_flops {
     error "eco1: no leaf with a free chain link for [$flop getName]"
   }
 }
+# Give each new chain link a hold buffer
+# A new flop's QN drove its successor's scan input straight. Both hang on one
+# leaf and stand close, and R19's FF shift round left hold at -2.6 ps on three
+# such links, which its hold repair did not mend (RSZ-0064). Each new link now
+# goes through a BUFx2_ASAP7_75t_R, the master of the release's own hold
+# buffers, placed between the two flops; the link into the new flop keeps the
+# release link's wire and buffers.
+set hold_buffers {}
+foreach link $links {
+  lassign $link flop_name chain previous_name next_name leaf
+  set flop [$block findInst $flop_name]
+  set next [$block findInst $next_name]
+  set input [$next findITerm SI]
+  set output [$flop findITerm QN]
+  if {[$input getNet] ne [$output getNet]} {
+    error "eco1: $next_name/SI is not on $flop_name/QN"
+  }
+  set name eco1_scan_hold_[llength $hold_buffers]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $input disconnect
+  [$buffer findITerm A] connect [$output getNet]
+  [$buffer findITerm Y] connect $net
+  $input connect $net
+  lassign [$flop getLocation] x0 y0
+  lassign [$next getLocation] x1 y1
+  $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend hold_buffers $buffer
+}
+global_connect
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $hold_buffers} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+foreach inst $hold_buffers {
+  dpl::set_padding_inst $inst 1 1
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+lappend new_insts {*}$hold_buffers
+puts "eco1: [llength $hold_buffers] hold buffers on the new chain links"
+
 set report [open eco1_links.txt w]
 foreach link $links {
   puts $report $link
