@@ -277,6 +277,11 @@ foreach inst $new_insts {
     dict set positions [$inst getName] [middle $all_points]
   }
 }
+# The new nets by their names in the database, where the divider is escaped
+set new_net_names {}
+dict for {name net} $eco_nets {
+  dict set new_net_names [$net getName] 1
+}
 for {set pass 0} {$pass < 10} {incr pass} {
   foreach inst $new_insts {
     set own [dict get $fixed [$inst getName]]
@@ -285,7 +290,7 @@ for {set pass 0} {$pass < 10} {incr pass} {
     set weight [expr {$fixed_weight * [llength $own]}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$iterm isSpecial] || ![dict exists $eco_nets [$net getName]]} continue
+      if {$net eq "NULL" || [$iterm isSpecial] || ![dict exists $new_net_names [$net getName]]} continue
       foreach other [$net getITerms] {
         set other_inst [$other getInst]
         if {$other_inst ne $inst && [dict exists $positions [$other_inst getName]]} {
@@ -330,6 +335,20 @@ foreach inst $new_insts {
   set moved [expr {max($moved, abs($new_x - $x) + abs($new_y - $y))}]
 }
 puts [format "eco1: new cells legalized, at most %.1f um from their first place" [$block dbuToMicrons [expr {round($moved)}]]]
+set wire 0
+dict for {name net} $eco_nets {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] > 1} {
+    incr wire [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  }
+}
+puts [format "eco1: new nets' half-perimeter wire %.0f um" [$block dbuToMicrons $wire]]
 foreach module [dict keys $module_points] {
   set xs {}
   set ys {}
