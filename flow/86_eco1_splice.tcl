@@ -524,14 +524,33 @@ foreach flop $new_flops {
     error "eco1: no leaf with a free chain link for [$flop getName]"
   }
 }
-# Give each new chain link a hold buffer
-# A new flop's QN drove its successor's scan input straight. Both hang on one
-# leaf and stand close, and R19's FF shift round left hold at -2.6 ps on three
-# such links, which its hold repair did not mend (RSZ-0064). Each new link now
-# goes through a BUFx2_ASAP7_75t_R, the master of the release's own hold
-# buffers, placed between the two flops; the link into the new flop keeps the
-# release link's wire and buffers.
+# Buffer the new chain links
+# A new flop's QN drove its successor's scan input straight, and R19's FF shift
+# round left hold at -2.6 ps on three such links, which its hold repair did not
+# mend (RSZ-0064). The two flops of a link share a leaf but not a place: a new
+# flop takes a leaf near it that has room for a sink and a chain with room for
+# a flop, and the release flop ahead of it in the chain lay 42 um away at the
+# median and 97 um at most (this splice without these buffers, 9f168a8). So
+# each link out of a new flop goes through a BUFx2_ASAP7_75t_R, the master of
+# the release's own hold buffers, placed at the new flop, which then drives
+# one buffer input beside it; and where the link into the new flop comes
+# straight from a release flop's QN, a buffer at that flop takes the long wire
+# off its functional output. Without it that wire cost the release path from
+# u_eq/channel_upper_im[2] 90 ps at SS (-64 ps; release 1.0 +26 ps).
 set hold_buffers {}
+proc link_buffer {name driver_net input near} {
+  global block db hold_buffers
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $input disconnect
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm Y] connect $net
+  $input connect $net
+  $buffer setLocation {*}[$near getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend hold_buffers $buffer
+}
+set link_outputs 0
 foreach link $links {
   lassign $link flop_name chain previous_name next_name leaf
   set flop [$block findInst $flop_name]
@@ -541,18 +560,21 @@ foreach link $links {
   if {[$input getNet] ne [$output getNet]} {
     error "eco1: $next_name/SI is not on $flop_name/QN"
   }
-  set name eco1_scan_hold_[llength $hold_buffers]
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $input disconnect
-  [$buffer findITerm A] connect [$output getNet]
-  [$buffer findITerm Y] connect $net
-  $input connect $net
-  lassign [$flop getLocation] x0 y0
-  lassign [$next getLocation] x1 y1
-  $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
-  $buffer setPlacementStatus PLACED
-  lappend hold_buffers $buffer
+  link_buffer eco1_scan_hold_$link_outputs [$output getNet] $input $flop
+  incr link_outputs
+}
+set link_inputs 0
+foreach link $links {
+  set flop [$block findInst [lindex $link 0]]
+  set input [$flop findITerm SI]
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "eco1: [lindex $link 0]/SI has no driver"
+  }
+  set source [$driver getInst]
+  if {$source in $new_insts || ![string match SDFH* [[$source getMaster] getName]]} continue
+  link_buffer eco1_scan_tap_$link_inputs [$input getNet] $input $source
+  incr link_inputs
 }
 global_connect
 foreach inst [$block getInsts] {
@@ -570,7 +592,7 @@ foreach inst [$block getInsts] {
   }
 }
 lappend new_insts {*}$hold_buffers
-puts "eco1: [llength $hold_buffers] hold buffers on the new chain links"
+puts "eco1: $link_outputs buffers on the links out of new flops, $link_inputs on links into them from a release flop's QN"
 
 set report [open eco1_links.txt w]
 foreach link $links {
