@@ -160,7 +160,9 @@ by their plusargs (``test=...``).
        pins would be timed on pin loads alone until sign-off.
      - Medium
      - The splice routes every changed net (incremental global route, then detailed
-       route) before the routed database is extracted and the timing rounds run.
+       route) before the routed database is extracted and the timing rounds run. The new
+       cells' and nets' names escape the hierarchy divider, since the parasitics reader
+       otherwise dropped the new nets' parasitics (R19).
      - ECO record: clock-pin slew of every leaf that gained sinks, setup and hold of the
        new paths from the routed extraction
    * - E4
@@ -168,7 +170,9 @@ by their plusargs (``test=...``).
        make one or two chains 1,065 flops or longer.
      - Medium
      - The new flops are spread over at least six chains, at most 10 on a chain of 1,030
-       and 22 on the chain of 1,018, each between two flops of its own clock leaf.
+       and 22 on the chain of 1,018, each between two flops of its own clock leaf. A
+       buffer at the new flop drives the link out of it, and a buffer at the release flop
+       drives a link into it that came straight from a QN (R20).
      - Scan shift through every chain of the ECO's final database; chain lengths in the
        ECO record
    * - E5
@@ -180,7 +184,8 @@ by their plusargs (``test=...``).
        settings and spliced at nets found from release register names; the release's
        modules change only by their ports, an OR stage ahead of the read data and
        response registers and the SLVERR decode.
-     - ECO sign-off: frozen (no release cell moved or removed), equiv against the patched
+     - ECO sign-off: frozen (pins, pin order and outline kept, no release cell removed,
+       moved cells bounded by a goal), equiv against the patched
        RTL's synthesis, rtl against the patched RTL
 
 Coverage on the current RTL
