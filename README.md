@@ -37,15 +37,19 @@ release's database, and `signoff/rugao_demod_eco1.toml` signs it off with the sa
 limits and a `[frozen]` table (flow/README.rst, Functional ECO 1). On the patched RTL
 the ECO configuration's lock, design and bench pass (15 of 15 bench items), coverage is
 99.43% of lines and 98.63% of branches, and 27 of 30 and 17 of 20 control mutants are
-caught. R19 ([runs/r19_release11.rst](runs/r19_release11.rst)) rebuilt release 1.0 from
-a clean clone with an empty build folder, spliced the ECO's 1,055 cells and routed them
-with 0 markers, and passed the ECO's timing round at TT; its round at FF stopped with 520
-router markers where the splice had packed every new cell into one 28 x 30 um patch.
-With that placement corrected, the splice routed with 0 markers, the TT round passed and
-the FF round routed with 0 markers, but left hold at -2.6 ps on three new scan chain
-links, whose new flop drives its successor's scan input with no delay. A delay cell on
-each new link is the next change; release 1.1's later rounds, views and sign-off have not
-run.
+caught (R19). R19 ([runs/r19_release11.rst](runs/r19_release11.rst)) rebuilt release 1.0
+from a clean clone with an empty build folder and spliced the ECO; R20
+([runs/r20_release11.rst](runs/r20_release11.rst)) found why R19's rounds misjudged the
+new logic and rebuilt the ECO from the splice. The splice's new cells and nets had names
+that the parasitics reader could not find in the hierarchical database, so R19's rounds
+timed every new net without its wire; the names now escape the divider. Each chain link
+out of a new flop and each link into one from a release flop's QN now goes through a
+buffer beside the flop, since the links ran 42 um at the median and the bare tap cost a
+release path 90 ps at SS. With these the splice routed with 0 markers, and the TT and FF
+func rounds passed; the FF shift round then stopped with 510 router markers, left by a
+detailed route that had been cut off by a pin without access point. ECO 1's rounds now
+use a copy of the round script whose retry routes the round's nets again from the start;
+R20's last build with it is in its record. Release 1.1 has not been signed off.
 
 ## RTL freeze
 
@@ -147,16 +151,21 @@ Nothing stands in `signoff/pending`. What remains open or is weak:
   32.9 ps). Its ECO stage ran twice, because the first was killed for memory beside a
   test of the ECO 1 splice. The nine hours given before came from runs that shared the
   machine.
-- Release 1.1 (ECO 1) is not finished: the FF func round misses hold on new chain links
-  (R19 record). Its sign-off, the
-  four-state run of its netlist, its scan shift, its clock tree and its reports have not
-  run. The `[frozen]` goals of its configuration come from R19's splice and TT round and
-  are unchecked.
-- The splice's placement is corrected after R19's first attempt (its fixed points had
-  been looked up by the wrong net names, so every new cell was drawn into one patch).
-  With it the splice, the TT round and the FF func round routed with 0 markers, and the
-  FF func round left hold at -2.6 ps on three new chain links (R19 record). The splice
-  links each new flop into a chain with no hold delay on the link out of it.
+- Release 1.1 (ECO 1) is not signed off (R20 record). Its sign-off, the four-state run
+  of its netlist, its scan shift, its clock tree check and its reports have not run on a
+  finished build. The `[frozen]` goals of its configuration are derived from the change
+  but have not been checked against a final database.
+- SS func of ECO 1: on R20's spliced database (before any round) the new paths had +44.0
+  ps (hit register) and +132.1 ps (counter) at SS, and one release path family was at
+  -13.2 ps: u_ingress/flush's inverter drives the new modules' flush inputs beside its
+  own tree (12.0 fF in place of 2.3). The splice hangs each new port on the release net
+  as it is; the SS round has to repair it. R20's first build showed that a setup repair
+  of that round can be estimated far off (+0.2 ps estimated, -220.4 ps routed, when the
+  new logic lay spread out).
+- The splice places each new flop on a leaf with room and a chain with room, so its
+  chain neighbours stood 42 um away at the median; 16 leaves then passed 55 ps of
+  clock-pin slew at TT and the TT round split them, moving 16 release leaf buffers
+  (R20). A splice that chose links nearer the new flops would move fewer.
 - At 64-QAM the bench reaches about 42% saturated LLRs at most (1,691 of 4,032 in its
   packet): one of the three metrics of each 64-QAM point is about 0.154 times the channel
   gain, which a 10-bit input cannot push past 31. "Nearly all saturated" is shown for
@@ -168,9 +177,11 @@ Nothing stands in `signoff/pending`. What remains open or is weak:
   the tree on and was not done.
 - The ECO stage, flow/signoff_views.tcl and scripts/report_eco1.tcl hold the same code
   that reads the SEQ views without the clock gate's arc condition, and the ECO 1 splice
-  repeats the ECO round's code that routes changed nets again. A change to the ECO's
-  script makes release 1.0's ECO stage run again, so the copies stay until its next
-  change.
+  repeats the ECO round's code that routes changed nets again. ECO 1's rounds run a copy
+  of the whole round script (flow/87_eco1_round.tcl) that differs only in its retry
+  after DRT-1231. A change to the ECO's script makes release 1.0's ECO stage run again,
+  so the copies stay until its next change; release 1.0's own script keeps the retry
+  that failed in R20's FF shift round.
 - A routed ECO round takes about 35 to 40 minutes with 12 threads however small its change
   (R18's TT func round routed 2 nets in 2,388 s), since the detailed router covers the
   whole block.
@@ -216,6 +227,6 @@ Nothing stands in `signoff/pending`. What remains open or is weak:
   load counts of earlier netlists) are out of date. They are inputs of every stage, so
   they are left until the next change that rebuilds from the floorplan anyway.
 - CI took 29 minutes in its dry run, against the 20 aimed at (see Running it). The last
-  landing's CI run passed in 1,343 s. CI now also runs the ECO configuration's lock,
+  landing's CI run passed in 622 s. CI now also runs the ECO configuration's lock,
   design and bench on the patched RTL, which took 36 s on 3 threads alone (R19); no
   dry run of the whole CI was made since.
