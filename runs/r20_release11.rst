@@ -54,3 +54,60 @@ Its start is u_ingress/flush, whose existing inverter u_ingress/_2150_ (INVx4) n
 12.0 fF in place of 2.3: the new modules' flush inputs hang on that inverter's output, as
 the splice joins every port taken from a release register. The new paths of that
 database at SS: hits register +44.0 ps, counter +132.1 ps.
+
+Build with the fixes (925a4bd)
+------------------------------
+
+``make eco1 NUM_CORES=12`` from the splice on; the cells and the patched synthesis were
+reused::
+
+  eco1: new cells legalized, at most 7.4 um from their first place
+  eco1: new nets' half-perimeter wire 9951 um
+  eco1: 140 buffers on the links out of new flops, 96 on links into them from a release flop's QN
+  eco1: 140 flops on 14 chains and 74 leaves
+  eco1: 1701 nets changed, 11473 routed again with the nets of nearby cells
+  eco1: 0 router markers left (route_drc_eco1.rpt)
+  eco1: 0 antenna violations
+  eco1 splice: 1017.32 s, 25111688 kB
+
+eco1_change.txt: cells_added 1291 (1,027 from the netlist, 28 inverters, 236 link
+buffers). Eleven chains took 10 new flops, the chain of 1,018 took 18 (1,036), two took
+8 and 4; 66 leaves took two new sinks and 8 took one. No round printed STA-1648 or
+STA-1650. The rounds::
+
+  eco: typical_func worst setup 159.7 ps, worst hold 8.4 ps (margin 5), 0 slew and 0 capacitance violations, 73 clock pins over 55.0 ps
+  eco: typical_func added 16 instances, 32 new, resized or moved
+  eco: typical_func 0 router markers left (route_drc_typical_func.rpt)
+  eco: typical_func worst setup 159.4 ps, worst hold 5.9 ps (margin 5), 0 slew and 0 capacitance violations, 3 clock pins over 55.0 ps
+  eco: typical_shift worst setup 816.8 ps, worst hold 5.9 ps (margin 5), 0 slew and 0 capacitance violations, 3 clock pins over 55.0 ps
+  eco: typical_shift added 2 instances, 4 new, resized or moved
+  eco: fast_func worst setup 227.3 ps, worst hold -2.4 ps (margin 10), 0 slew and 0 capacitance violations, 0 clock pins over 55.0 ps
+  eco: fast_func added 52 instances, 52 new, resized or moved
+  eco: fast_func 0 router markers left (route_drc_fast_func.rpt)
+  eco: fast_func worst setup 227.1 ps, worst hold 9.8 ps (margin 10), 0 slew and 0 capacitance violations, 0 clock pins over 55.0 ps
+  eco: fast_shift worst setup 850.3 ps, worst hold 6.8 ps (margin 10), 0 slew and 0 capacitance violations, 0 clock pins over 55.0 ps
+  eco: fast_shift added 7 instances, 7 new, resized or moved
+  eco: fast_shift detailed route stopped on pins without access point, 1 more nets routed again: net581
+  eco: fast_shift 510 router markers left (route_drc_fast_shift.rpt)
+
+With the new nets' wires read, the TT round found 73 clock pins over 55 ps (R19: 28)
+and split 16 leaves, the TT shift round two more: the new flops hang on leaves whose
+sinks stand 40 um and more from them. The FF func round's hold repair now took its one
+miss (-2.4 ps, u_ingress/ing_data[26] SI) to +9.8 ps with 52 buffers, where R19's had
+left three.
+
+The FF shift round inserted 7 hold buffers (all its endpoints were within the 10 ps
+margin, none below zero) and routed 376 nets. Its detailed route stopped 80% into its
+first iteration with ``[ERROR DRT-1231] Pin u_pilot/captured\[97\]$_DFF_P_/SE does not
+have access point``, with 510 violations drawn. The round script's retry destroyed the
+wires of that pin's net (net581, 18 scan enable inputs) and routed again over what the
+first attempt had drawn: 1,178 violations at its first iteration, 510 from the fifth to
+the 64th. The markers lie in a few clusters (190 of them at x 0 to 10 um, y 110 to 120
+um, among the FFT stage 3 twiddle ROM's nets and VSS; 45 at x 180 to 190 um, y 70 to 80
+um): 181 shorts, 217 end-of-line keep-outs, 54 metal spacings. The ECO stage stopped
+there; the SS rounds, final stage and views did not run.
+
+ECO 1's rounds now run ``flow/87_eco1_round.tcl``, a copy of the round script whose retry
+destroys the wires of every net that the round routes, with the blocked ones, and
+routes them from the start (backend.mk's ECO_SCRIPT; release 1.0's ECO stage keeps its
+script and its stamp).

@@ -92,31 +92,33 @@ except = ["FILLER*"]
 reason = "fill cells carry no logic; the splice and each timing round take them out and fill the rows again once the new cells are placed, so every fill cell is removed and placed anew under another name"
 
 # Size of the change
-# The netlist change, counted before it is applied: 1,027 cells from the new
-# modules' synthesis and 28 inverters where a release register's output had
-# none (1,055, R19), and the timing rounds' hold and repair buffers, bounded at
-# four for each of the 140 new flops.
+# Counted by the splice before it routes (eco1_change.txt, R20): 1,027 cells from
+# the new modules' synthesis, 28 inverters where a release register's output had
+# none, and 236 link buffers (140 on the links out of the new flops, 96 on links
+# into them from a release flop's QN), 1,291 in all; and the timing rounds' hold
+# and repair buffers, bounded at four for each of the 140 new flops.
 [[goal]]
 figure = "cells_added"
-max = 1615
+max = 1851
 
 [[goal]]
 figure = "cells_removed"
 max = 0
 
-# One release leaf buffer for each of the 74 leaves that took new sinks, and
-# one resized or moved driver for each new flop
+# One release leaf buffer for each of the 74 leaves that took new sinks, which
+# the TT round moves when it splits the leaf, and one moved neighbour for each
+# new flop
 [[goal]]
 figure = "cells_moved"
 max = 214
 
-# The splice's 1,444 changed nets and the nets of cells within 1 um of a new
-# cell (3,349 in all, R19), and each timing round's reroutes, bounded at 2,500
-# for each of the three rounds that routed in the release (TT func, FF func,
-# FF shift)
+# The splice's 1,701 changed nets and the nets of cells within 1 um of a new
+# cell (11,473 in all, R20), and each timing round's reroutes, bounded at 2,500
+# for each of the four rounds that may route (TT func, FF func, FF shift, SS
+# func)
 [[goal]]
 figure = "nets_rerouted"
-max = 10849
+max = 21473
 
 # Hand-off views of release 1.1
 [[rebuilt]]
