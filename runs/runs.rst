@@ -178,6 +178,19 @@ are not measured before the clock tree and routing.
      - 0
      - splice 0 markers; ECO 1 FF func 520 markers, then 0
      - 19,625 cells and 3,792 macros (release 1.0 sign-off, SIGNOFF PASS)
+   * - R20
+     - ECO 1 on R19's release 1.0 database: 1,027 new cells, 28 inverters, 236 link
+       buffers
+     - splice with the new nets' names escaped (their parasitics had been dropped) and
+       buffered chain links; TT and FF func rounds passed, FF shift stopped with 510
+       markers after DRT-1231; ECO 1's rounds then run a copy of the round script with a
+       full retry
+     - SS not reached in the rounds; +44.0 ps on the new paths at SS after the splice
+     - 0
+     - FF func 52 hold buffers, -2.4 to +9.8 ps
+     - 0
+     - splice 0 markers; FF shift 510 markers
+     - not signed off
 
 R01 (model accuracy) and R05 (mutant survivors) are not flow runs. R07's and R08's tree figures
 are in their records; R08a and R08b are clock-tree variants that R08c replaced.
