@@ -107,7 +107,21 @@ um, among the FFT stage 3 twiddle ROM's nets and VSS; 45 at x 180 to 190 um, y 7
 um): 181 shorts, 217 end-of-line keep-outs, 54 metal spacings. The ECO stage stopped
 there; the SS rounds, final stage and views did not run.
 
-ECO 1's rounds now run ``flow/87_eco1_round.tcl``, a copy of the round script whose retry
-destroys the wires of every net that the round routes, with the blocked ones, and
-routes them from the start (backend.mk's ECO_SCRIPT; release 1.0's ECO stage keeps its
-script and its stamp).
+A copy of the round script for ECO 1's rounds (d93ac46, with ``ECO_SCRIPT`` in
+backend.mk) then made the retry destroy the wires of every net that the round routes,
+with the blocked one, and route them from the start. ``make eco1`` ran again from the
+ECO stage: every round up to FF shift gave the same lines as above, and the FF shift
+round's retry began again at 1,178 violations and ended again with 510 markers::
+
+  eco: fast_shift detailed route stopped on pins without access point, 1 more nets routed again: net581; the round's 377 nets routed again from the start
+  eco: fast_shift 510 router markers left (route_drc_fast_shift.rpt)
+
+The markers, their places and kinds, were the same. They do not come from the wires of
+the cut-off first route, and the copy was backed out (a6e8598). Not yet read: the
+layout and congestion around the clusters, against the places of the round's 7 hold
+buffers; whether the splice's 11,473 rerouted nets (R19's second splice: 8,072) left
+those places crowded; and why pin u_pilot/captured[97]'s SE lost its access point.
+
+Not run in R20: the SS rounds, final stage, views, ECO 1's sign-off, ``make
+checks-eco1``, ``make reports-eco1``, and release 1.0's sign-off (its database is
+R19's, unchanged, whose sign-off passed).

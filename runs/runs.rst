@@ -183,8 +183,7 @@ are not measured before the clock tree and routing.
        buffers
      - splice with the new nets' names escaped (their parasitics had been dropped) and
        buffered chain links; TT and FF func rounds passed, FF shift stopped with 510
-       markers after DRT-1231; ECO 1's rounds then run a copy of the round script with a
-       full retry
+       markers after DRT-1231, and again with a full retry
      - SS not reached in the rounds; +44.0 ps on the new paths at SS after the splice
      - 0
      - FF func 52 hold buffers, -2.4 to +9.8 ps

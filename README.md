@@ -46,10 +46,11 @@ timed every new net without its wire; the names now escape the divider. Each cha
 out of a new flop and each link into one from a release flop's QN now goes through a
 buffer beside the flop, since the links ran 42 um at the median and the bare tap cost a
 release path 90 ps at SS. With these the splice routed with 0 markers, and the TT and FF
-func rounds passed; the FF shift round then stopped with 510 router markers, left by a
-detailed route that had been cut off by a pin without access point. ECO 1's rounds now
-use a copy of the round script whose retry routes the round's nets again from the start;
-R20's last build with it is in its record. Release 1.1 has not been signed off.
+func rounds passed; the FF shift round then stopped with 510 router markers in a few
+clusters after its 7 hold buffers went in, the largest (190) at the west edge among the
+FFT's twiddle ROM nets, and a retry that routed all of the round's nets again from the
+start ended with the same 510. That round is where release 1.1 stands; it has not been
+signed off.
 
 ## RTL freeze
 
@@ -151,7 +152,11 @@ Nothing stands in `signoff/pending`. What remains open or is weak:
   32.9 ps). Its ECO stage ran twice, because the first was killed for memory beside a
   test of the ECO 1 splice. The nine hours given before came from runs that shared the
   machine.
-- Release 1.1 (ECO 1) is not signed off (R20 record). Its sign-off, the four-state run
+- Release 1.1 (ECO 1) is not signed off (R20 record). Its ECO stage stops in the FF
+  shift round with 510 router markers that neither the round's retry nor a full retry
+  cleared; the cause is not found. The next step is to read those clusters in the
+  layout against the round's 7 new hold buffers (all its endpoints were within the 10 ps
+  margin, none below zero). Its sign-off, the four-state run
   of its netlist, its scan shift, its clock tree check and its reports have not run on a
   finished build. The `[frozen]` goals of its configuration are derived from the change
   but have not been checked against a final database.
@@ -177,11 +182,9 @@ Nothing stands in `signoff/pending`. What remains open or is weak:
   the tree on and was not done.
 - The ECO stage, flow/signoff_views.tcl and scripts/report_eco1.tcl hold the same code
   that reads the SEQ views without the clock gate's arc condition, and the ECO 1 splice
-  repeats the ECO round's code that routes changed nets again. ECO 1's rounds run a copy
-  of the whole round script (flow/87_eco1_round.tcl) that differs only in its retry
-  after DRT-1231. A change to the ECO's script makes release 1.0's ECO stage run again,
-  so the copies stay until its next change; release 1.0's own script keeps the retry
-  that failed in R20's FF shift round.
+  repeats the ECO round's code that routes changed nets again. A change to the ECO's
+  script makes release 1.0's ECO stage run again, so the copies stay until its next
+  change.
 - A routed ECO round takes about 35 to 40 minutes with 12 threads however small its change
   (R18's TT func round routed 2 nets in 2,388 s), since the detailed router covers the
   whole block.
