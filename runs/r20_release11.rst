@@ -122,6 +122,12 @@ layout and congestion around the clusters, against the places of the round's 7 h
 buffers; whether the splice's 11,473 rerouted nets (R19's second splice: 8,072) left
 those places crowded; and why pin u_pilot/captured[97]'s SE lost its access point.
 
+A first look at the FF func round's database (the FF shift round's input): the cluster
+of 33 markers at x 150 to 160 um, y 140 to 150 um holds 14 of the splice's inverters
+(eco1_output_1 to _14, on release register outputs that had no inverter), among 408
+cells; the west cluster (x 0 to 10 um, y 110 to 120 um, 547 cells) and the one at x 180
+to 190 um, y 70 to 80 um hold no cell of the splice.
+
 Not run in R20: the SS rounds, final stage, views, ECO 1's sign-off, ``make
 checks-eco1``, ``make reports-eco1``, and release 1.0's sign-off (its database is
 R19's, unchanged, whose sign-off passed).
