@@ -231,5 +231,6 @@ Nothing stands in `signoff/pending`. What remains open or is weak:
   they are left until the next change that rebuilds from the floorplan anyway.
 - CI took 29 minutes in its dry run, against the 20 aimed at (see Running it). The last
   landing's CI run passed in 622 s. CI now also runs the ECO configuration's lock,
-  design and bench on the patched RTL, which took 36 s on 3 threads alone (R19); no
-  dry run of the whole CI was made since.
+  design and bench on the patched RTL, which took 36 s on 3 threads alone (R19). A dry
+  run of `.ci/run` with an empty HOME on a clean clone of 4d82986, on the otherwise idle
+  machine, passed in 690 s (11 min 30 s).
