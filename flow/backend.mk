@@ -59,13 +59,15 @@ ECO_ROUNDS := typical:func typical:shift fast:func fast:shift slow:func slow:shi
 define eco_session
 ( cd $(@D) && FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(CURDIR) FLOW_SDC=$(abspath $(FLOW_SDC)) NUM_CORES=$(NUM_CORES) $(2) \
   /usr/bin/time -f "eco $(1): %e s, %M kB" $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
-  -log eco_$(1).log $(CURDIR)/flow/80_eco.tcl 2>&1 | grep -E '^(Error|\[ERROR|eco)' || test $${PIPESTATUS[0]} -eq 0 )
+  -log eco_$(1).log $(CURDIR)/$(ECO_SCRIPT) 2>&1 | grep -E '^(Error|\[ERROR|eco)' || test $${PIPESTATUS[0]} -eq 0 )
 endef
 
-# ECO_INPUT names another routed database, such as a functional ECO's.
+# ECO_INPUT names another routed database, such as a functional ECO's, and
+# ECO_SCRIPT another round script, such as ECO 1's copy.
 ECO_INPUT ?= $(FLOW_BUILD)/route/$(DESIGN).odb
+ECO_SCRIPT ?= flow/80_eco.tcl
 
-$(FLOW_BUILD)/eco/inputs.sha: $(ECO_INPUT) $(FLOW_SDC) flow/80_eco.tcl $(COMMON_TCL) $(BACKEND_TCL) FORCE
+$(FLOW_BUILD)/eco/inputs.sha: $(ECO_INPUT) $(FLOW_SDC) $(ECO_SCRIPT) $(COMMON_TCL) $(BACKEND_TCL) FORCE
 	$(call write_stamp,$(FLOW_HOME) $(ECO_ROUNDS))
 
 $(FLOW_BUILD)/eco/$(DESIGN).odb: $(FLOW_BUILD)/eco/inputs.sha

@@ -92,7 +92,7 @@ $(ECO1_FLOW)/splice/$(DESIGN).odb: $(ECO1_FLOW)/splice/inputs.sha
 eco1-splice: $(ECO1_FLOW)/splice/$(DESIGN).odb
 
 # Timing ECO, final stage, GDS and views of the spliced database
-ECO1_MAKE := $(MAKE) FLOW_BUILD=$(ECO1_FLOW) ECO_INPUT=$(ECO1_FLOW)/splice/$(DESIGN).odb NUM_CORES=$(NUM_CORES)
+ECO1_MAKE := $(MAKE) FLOW_BUILD=$(ECO1_FLOW) ECO_INPUT=$(ECO1_FLOW)/splice/$(DESIGN).odb ECO_SCRIPT=flow/87_eco1_round.tcl NUM_CORES=$(NUM_CORES)
 
 eco1: $(ECO1_FLOW)/splice/$(DESIGN).odb $(ECO1_FLOW)/synth/$(DESIGN).v
 	$(ECO1_MAKE) final views
