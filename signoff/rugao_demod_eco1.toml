@@ -88,8 +88,6 @@ reason = "each reset pin is asynchronous and enters its own two-flop synchronize
 [frozen]
 start = "build/flow/final/rugao_demod.odb"
 keep = ["pins", "pin_order", "outline"]
-except = ["FILLER*"]
-reason = "fill cells carry no logic; the splice and each timing round take them out and fill the rows again once the new cells are placed, so every fill cell is removed and placed anew under another name"
 
 # Size of the change
 # Counted by the splice before it routes (eco1_change.txt, R20): 1,027 cells from
