@@ -162,7 +162,9 @@ by their plusargs (``test=...``).
      - The splice routes every changed net (incremental global route, then detailed
        route) before the routed database is extracted and the timing rounds run. The new
        cells' and nets' names escape the hierarchy divider, since the parasitics reader
-       otherwise dropped the new nets' parasitics (R19).
+       otherwise dropped the new nets' parasitics (R19). ECO 1's timing rounds route
+       again only the nets that they change: with the nets of every neighbouring cell
+       as well, R20's FF shift round ended with 510 router markers (R21).
      - ECO record: clock-pin slew of every leaf that gained sinks, setup and hold of the
        new paths from the routed extraction
    * - E4

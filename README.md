@@ -70,32 +70,35 @@ The freeze before it was 4a26118 ("Enable no rate-buffer regfile port in reset")
 Each figure names the run that gave it; the runs are in [runs/runs.rst](runs/runs.rst)
 with a record of each. The first measured column is R18, release 1.0 on the current RTL
 (ed5c151), from its release sign-off run on 08a0dc9, `make reports` and the project's
-checks (`make checks`) on the same final database. The second is R15, the previous
-signed-off build (RTL 4a26118, 148,660 cells with every register kept).
+checks (`make checks`) on the same final database. The second is R21, release 1.1
+(ECO 1 on release 1.0's final database, patched RTL), from ECO 1's sign-off inside one
+`make signoff` on 4d12c99 (`--record`), the release run of the same build, and `make
+checks-eco1` of that run. The third is R15, the previous signed-off build (RTL 4a26118,
+148,660 cells with every register kept).
 
-| Target | Limit | R18 (release 1.0) | R15 (previous RTL) | Status |
-|---|---|---|---|---|
-| Symbol latency, first sample to last LLR | at most 880 core cycles, the same for every symbol | 876 for SQPSK, QPSK, 16-QAM and 64-QAM, spread 0 (bench under sign-off; `make reports` latency on R18) | 876, spread 0 | met |
-| Sustained 64-QAM throughput | one symbol per 256 cycles, 2,016 LLRs | 256 cycles, 2,016 LLRs (bench, workload) | same | met |
-| Pilot loop, last pilot read to first corrected bin | at most 12 clk_qtr cycles | 41 core cycles, 11 clk_qtr cycles (`make check-pilot-loop`, R18's `make checks`) | same | met |
-| Coverage | 90% of lines and branches | 99.4% and 98.7% | 99.4% and 98.7% | met |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (survivor 96 is new and cannot be caught, R16 record) | 27 of 30, 18 of 20 | met |
-| RTL against the final netlist | every compare point | rtl 7 of 7 with no `[[retimed]]` entry; 387 of 50,279 points rest on random runs (counted on the synthesized netlist of ed5c151) | passed with 13 registers under `[[retimed]]`; 430 of 51,040 on random runs | met, not a full proof |
-| Final netlist against the synthesized one (equiv), netlist structure | every point; no fighting drivers | equiv 6 of 6, structure 7 of 7 | passed | met |
-| Setup, both modes, SS / TT / FF, 5% OCV, 30 ps uncertainty, extracted | 0 ps slack | func +6.1 ps at SS (u_fft stage 3 rotator), +165.7 at TT, +231.7 at FF (`make reports`); shift +751.4 ps or more (the ECO's shift rounds, every endpoint) | met everywhere; func clk_core +10.8 ps at SS | met |
-| Hold, both modes, SS / TT / FF | 0 ps slack | func +26.2 ps at SS, +16.6 at TT, +10.0 at FF; shift +26.2, +16.6 and +10.0 ps. Hold buffers: 4,051 at the hold stage and 264 in the ECO (R16: 15,635) | met everywhere; worst +2.8 ps at FF | met |
-| Slew, capacitance | 320 ps, Liberty limits | no pin over; sign-off's electrical check 13 of 13 passed (worst figures not read out in R18; R17: 223 ps, 13.7 fF) | none over; worst 238.0 ps at SS | met |
-| Insertion delay at SS, from the clk_core port | clk_core 350 ps, divided clocks 420 ps | clk_core up to 306.3 ps, clk_half 283.2, clk_qtr 282.7 (`make check-clock-tree`, macro clock pins included) | clk_core 262.5 to 330.4 ps; clk_half up to 315.8, clk_qtr up to 310.4 ps | met |
-| Skew at SS | 80 ps within each clock and across exchanging clocks | 57.8, 32.9 and 31.2 ps within; 23.6 and 36.8 ps across (same check; R17: clk_half 80.8 ps, before the ECO hung the regfiles' read clocks one level up) | 67.9, 59.3, 39.9 ps; 46.0 and 37.5 ps | met |
-| Clock-pin slew at TT | 60 ps | under 55.0 ps at every register clock pin (the ECO's TT rounds; sign-off clocks 16 of 16 passed; R17: 43.5 ps) | 48.7 ps worst | met |
-| Cells | customer estimate 52,000; sign-off limit 104,000, logic up to 1.5 times | 143,133 after synthesis, 132,855 logic cells; 150,055 in the final database | 148,660 | over the estimate; within sign-off's limits |
-| SLVT share | at most 35% of cells | 1.6% of 150,055 cells (final database) | 1.5% of 171,405 cells | met |
-| Starting utilization and outline | 54%, 2:1, long side west to east; die at most 45,721 um2 | 53.8% after scan, core 289.44 x 144.72 um, die 293.76 x 149.04 um = 43,782 um2 | 53.7%, die 45,720.5 um2 | met |
-| Floorplan and scan rules | pins, macros, keep-outs, 16 chains, layers | 64 of 64 checks (CI dry run on 4d6e130) | 64 of 64 | met |
-| Global route overflow, router markers, DRC | 0 | 0 congested gcells; 0 router markers after routing and after each routed ECO round; drc 3 of 3 passed, 0 violations (92,053 markers of the stock rule classes) | 0, 0 | met |
-| Four-state runs | no control output unknown after reset | RTL and R18's final netlist: 19 control outputs known from the end of reset, 502 cycles each (`make check-xprop-rtl`, `make check-xprop`) | final netlist: 19 known | met |
-| Static IR drop | 2.5% per rail at the workload's power | 0.98% VDD, 0.74% VSS at 129.8 mW (sign-off ir, R18 release run) | 0.84% VDD, 0.73% VSS at TT | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release run (`signoff run --release`) on 08a0dc9 | SIGNOFF PASS, 29 checks | met |
+| Target | Limit | R18 (release 1.0) | R21 (release 1.1) | R15 (previous RTL) | Status |
+|---|---|---|---|---|---|
+| Symbol latency, first sample to last LLR | at most 880 core cycles, the same for every symbol | 876 for SQPSK, QPSK, 16-QAM and 64-QAM, spread 0 (bench under sign-off; `make reports` latency on R18) | 876 for every modulation, spread 0 (bench under ECO 1's sign-off, patched RTL) | 876, spread 0 | met |
+| Sustained 64-QAM throughput | one symbol per 256 cycles, 2,016 LLRs | 256 cycles, 2,016 LLRs (bench, workload) | 256 cycles, 2,016 LLRs (same) | same | met |
+| Pilot loop, last pilot read to first corrected bin | at most 12 clk_qtr cycles | 41 core cycles, 11 clk_qtr cycles (`make check-pilot-loop`, R18's `make checks`) | not run on the patched RTL (the patch does not change u_pilot) | same | met |
+| Coverage | 90% of lines and branches | 99.4% and 98.7% | 99.4% and 98.6% (patched RTL) | 99.4% and 98.7% | met |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (survivor 96 is new and cannot be caught, R16 record) | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | met |
+| RTL against the final netlist | every compare point | rtl 7 of 7 with no `[[retimed]]` entry; 387 of 50,279 points rest on random runs (counted on the synthesized netlist of ed5c151) | rtl 7 of 7; 16,256 of 16,639 registers' next states proved, the rest on 64 random runs of 20,000 cycles with no difference | passed with 13 registers under `[[retimed]]`; 430 of 51,040 on random runs | met, not a full proof |
+| Final netlist against the synthesized one (equiv), netlist structure | every point; no fighting drivers | equiv 6 of 6, structure 7 of 7 | equiv 6 of 6 against the patched RTL's synthesis, structure 7 of 7 | passed | met |
+| Setup, both modes, SS / TT / FF, 5% OCV, 30 ps uncertainty, extracted | 0 ps slack | func +6.1 ps at SS (u_fft stage 3 rotator), +165.7 at TT, +231.7 at FF (`make reports`); shift +751.4 ps or more (the ECO's shift rounds, every endpoint) | func +3.2 ps at SS (u_eq/channel_upper_im[2] to ai_bi_low[10]), +159.9 at TT, +227.3 at FF; shift +751.9, +816.6, +850.3 ps | met everywhere; func clk_core +10.8 ps at SS | met |
+| Hold, both modes, SS / TT / FF | 0 ps slack | func +26.2 ps at SS, +16.6 at TT, +10.0 at FF; shift +26.2, +16.6 and +10.0 ps. Hold buffers: 4,051 at the hold stage and 264 in the ECO (R16: 15,635) | func +26.9 ps at SS, +17.2 at TT, +10.0 at FF; shift +25.8, +17.0 and +10.0 ps. The ECO's rounds added 62 hold buffers (58 FF func, 4 FF shift) | met everywhere; worst +2.8 ps at FF | met |
+| Slew, capacitance | 320 ps, Liberty limits | no pin over; sign-off's electrical check 13 of 13 passed (worst figures not read out in R18; R17: 223 ps, 13.7 fF) | no pin over; worst 252.7 ps, 13.7 fF (sign-off electrical 13 of 13) | none over; worst 238.0 ps at SS | met |
+| Insertion delay at SS, from the clk_core port | clk_core 350 ps, divided clocks 420 ps | clk_core up to 306.3 ps, clk_half 283.2, clk_qtr 282.7 (`make check-clock-tree`, macro clock pins included) | clk_core up to 306.4 ps, clk_half 283.2, clk_qtr 284.6 (`make checks-eco1` clock tree check) | clk_core 262.5 to 330.4 ps; clk_half up to 315.8, clk_qtr up to 310.4 ps | met |
+| Skew at SS | 80 ps within each clock and across exchanging clocks | 57.8, 32.9 and 31.2 ps within; 23.6 and 36.8 ps across (same check; R17: clk_half 80.8 ps, before the ECO hung the regfiles' read clocks one level up) | 57.9, 32.8 and 31.5 ps within; 39.2 and 37.7 ps across (same check) | 67.9, 59.3, 39.9 ps; 46.0 and 37.5 ps | met |
+| Clock-pin slew at TT | 60 ps | under 55.0 ps at every register clock pin (the ECO's TT rounds; sign-off clocks 16 of 16 passed; R17: 43.5 ps) | 54.9 ps worst, at u_llrbuf_saturated/held[8] (sign-off clocks 16 of 16) | 48.7 ps worst | met |
+| Cells | customer estimate 52,000; sign-off limit 104,000, logic up to 1.5 times | 143,133 after synthesis, 132,855 logic cells; 150,055 in the final database | 143,881 after synthesis of the patched RTL, 133,477 logic cells; 151,426 in the final database (1,371 added by the ECO) | 148,660 | over the estimate; within sign-off's limits |
+| SLVT share | at most 35% of cells | 1.6% of 150,055 cells (final database) | not measured on release 1.1's database | 1.5% of 171,405 cells | met |
+| Starting utilization and outline | 54%, 2:1, long side west to east; die at most 45,721 um2 | 53.8% after scan, core 289.44 x 144.72 um, die 293.76 x 149.04 um = 43,782 um2 | outline and pins unchanged from release 1.0 (frozen: 0 changes); die 43,782 um2 | 53.7%, die 45,720.5 um2 | met |
+| Floorplan and scan rules | pins, macros, keep-outs, 16 chains, layers | 64 of 64 checks (CI dry run on 4d6e130) | not run on release 1.1 (its frozen check keeps pins, pin order and outline); scan: 16 chains of 1,030 to 1,040 flops, every bit out (`make checks-eco1`) | 64 of 64 | met |
+| Global route overflow, router markers, DRC | 0 | 0 congested gcells; 0 router markers after routing and after each routed ECO round; drc 3 of 3 passed, 0 violations (92,053 markers of the stock rule classes) | 0 router markers after the splice and after each routed round; drc 3 of 3 passed, 0 violations (93,054 markers of the stock rule classes) | 0, 0 | met |
+| Four-state runs | no control output unknown after reset | RTL and R18's final netlist: 19 control outputs known from the end of reset, 502 cycles each (`make check-xprop-rtl`, `make check-xprop`) | patched RTL and release 1.1's final netlist: 19 control outputs known from the end of reset, 502 cycles each (`make checks-eco1`) | final netlist: 19 known | met |
+| Static IR drop | 2.5% per rail at the workload's power | 0.98% VDD, 0.74% VSS at 129.8 mW (sign-off ir, R18 release run) | 0.98% VDD, 0.74% VSS at 130.6 mW (sign-off ir, R21 record run) | 0.84% VDD, 0.73% VSS at TT | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release run (`signoff run --release`) on 08a0dc9 | SIGNOFF PASS, 30 checks, record run inside `make signoff` on 4d12c99 (release run below) | SIGNOFF PASS, 29 checks | met |
 
 FFT_W is 12. The model's accuracy study gives error-free 64-QAM decisions from FFT_W 12
 up, and not at 11; every width gives more cells than the estimate, so 12 also comes
