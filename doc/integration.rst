@@ -234,6 +234,9 @@ pessimistic estimate for floorplanning and not the block's drop in use.
      - 70.2, 138.6, 290.6, 484.9 and 873.6 mW
      - 0.88%, 0.92%, 1.67%, 1.76% and 2.48% on VDD; 0.79% to 1.81% on VSS
 
+Release 1.1 (ECO 1, R21): sign-off ir at the workload's activity 0.98% and 0.74% at
+130.6 mW; the flow's final stage at SS with the default activity 4.50% and 4.64%.
+
 OpenSTA's default activity toggles every input in 10% of cycles and propagates it through
 the logic, where the arithmetic raises it well above any register's rate. Its worst point
 lies in the pilot loop's multiply-accumulate (near x 174 um, y 118 um), which in use works

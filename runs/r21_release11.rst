@@ -114,6 +114,44 @@ The final stage's drop is the flow's own figure at SS with OpenSTA's default act
 
 ``signoff run signoff/rugao_demod_eco1.toml --only frozen`` on this build: pins, pin
 order and outline 0 changes; cells_added 1,371, cells_removed 0, cells_resized 3,
-cells_moved 19, nets_rerouted 9,538. Its one failure was the configuration's own
+cells_moved 19, nets_rerouted 9,538. The 19 moved cells, read from the check's own
+listings of both databases: 17 leaf buffers of the leaves that the TT rounds split, and
+two buffers shifted by one site (0.054 um, u_eq/u_equalize_upper/_06782_ and
+u_llrbuf/g_stream[1].u_split/_1330_), although each round locks every unchanged cell
+around its legalization; why those two moved was not read. Its one failure was the configuration's own
 ``except = ["FILLER*"]``, which matched no change (fill cells are not compared); the
 exception was removed (b9b80d5).
+
+Sign-off
+--------
+
+``make signoff NUM_CORES=12 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` on the clone at
+4d12c99's parent b9b80d5 (views/eco1 committed; every stage reused by content, so it ran
+the two sign-offs side by side with ``make reports checks`` and ``make checks-eco1``, in
+about 40 minutes)::
+
+  SIGNOFF PASS rugao_demod: 30 passed; not applicable: frozen, antenna, levels, record
+  SIGNOFF PASS rugao_demod_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+Release 1.0's recorded figures came out unchanged; runs/signoff.csv took ECO 1's 18
+figures (4d12c99). Then ``signoff run signoff/rugao_demod_eco1.toml --release -j 12`` on
+4d12c99, on the same build::
+
+  SIGNOFF PASS rugao_demod_eco1: 31 passed; not applicable: antenna, levels, faults
+
+ECO 1's figures from that run: setup +3.156 ps (func, SS, u_eq/channel_upper_im[2] to
+u_eq/u_equalize_upper/ai_bi_low[10]), hold +10.009 ps (FF, both modes), clock-pin slew
+54.9 ps at TT (u_llrbuf_saturated/held[8]), 130.56 mW, drop 0.98% VDD and 0.74% VSS, cell
+area 19,792 um2, wire 686.3 mm, 0 router and drc violations, 151,426 placed cells,
+143,881 after synthesis; coverage 99.43% and 98.64%, mutants 27 of 30 and 18 of 20; rtl
+not a full proof (383 of 50,861 compare points on random cycles).
+
+``make checks-eco1`` in the same make: four-state runs of the patched RTL and of ECO 1's
+final netlist passed (19 control outputs known from the end of reset, 502 cycles each);
+scan shift passed on all 16 chains (1,030 to 1,040 flops); the clock tree check passed
+(clk_core insertion up to 306.4 ps and skew 57.9 ps at SS, clk_half 283.2 and 32.8, clk_qtr
+284.6 and 31.5, across 39.2 and 37.7 ps); the counter's unit bench ran to its saturation
+at 2^24 - 1 and passed. ``make reports-eco1`` (new paths of ECO 1's final database, TT
+to SS func): setup to new registers +44.1 ps at SS, from them +132.1 ps; hold to and from
+them +19.7 ps at FF; the worst clock-pin slew of the 74 leaves with new sinks 54.9 ps at
+TT.

@@ -190,6 +190,16 @@ are not measured before the clock tree and routing.
      - 0
      - splice 0 markers; FF shift 510 markers
      - not signed off
+   * - R21
+     - ECO 1 as R20 (splice reused): 1,371 cells added in all, 19 moved, 3 resized
+     - ECO rounds with ECO 1's own round script (only changed nets routed), final stage,
+       views, both sign-off configurations inside one make signoff, release run of ECO 1
+     - +3.2 (ECO 1 sign-off, SS)
+     - 0
+     - +10.0 ps at FF in both modes; the rounds added 62 hold buffers
+     - 0
+     - 0 markers after every round; drc 0 violations
+     - 19,792 cells and 3,792 macros (ECO 1 sign-off, SIGNOFF PASS)
 
 R01 (model accuracy) and R05 (mutant survivors) are not flow runs. R07's and R08's tree figures
 are in their records; R08a and R08b are clock-tree variants that R08c replaced.

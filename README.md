@@ -29,28 +29,33 @@ every figure equal to R18's (setup +6.136 ps, hold +10.009 ps, 129.76 mW, cell a
 that clone and did not compare; `signoff run --only lock` on the same clone then passed
 2 of 2.
 
-Release 1.1 is in progress and not signed off. It adds the SATURATED register (count
-of saturated LLRs of the last completed packet, at 0x020) as a functional ECO on
-release 1.0's final database: the RTL, model and bench changes are a patch in eco/ that
-`make` applies to a copy, the new modules are synthesized alone and spliced into the
-release's database, and `signoff/rugao_demod_eco1.toml` signs it off with the same
-limits and a `[frozen]` table (flow/README.rst, Functional ECO 1). On the patched RTL
-the ECO configuration's lock, design and bench pass (15 of 15 bench items), coverage is
-99.43% of lines and 98.63% of branches, and 27 of 30 and 17 of 20 control mutants are
-caught (R19). R19 ([runs/r19_release11.rst](runs/r19_release11.rst)) rebuilt release 1.0
-from a clean clone with an empty build folder and spliced the ECO; R20
-([runs/r20_release11.rst](runs/r20_release11.rst)) found why R19's rounds misjudged the
-new logic and rebuilt the ECO from the splice. The splice's new cells and nets had names
-that the parasitics reader could not find in the hierarchical database, so R19's rounds
-timed every new net without its wire; the names now escape the divider. Each chain link
-out of a new flop and each link into one from a release flop's QN now goes through a
-buffer beside the flop, since the links ran 42 um at the median and the bare tap cost a
-release path 90 ps at SS. With these the splice routed with 0 markers, and the TT and FF
-func rounds passed; the FF shift round then stopped with 510 router markers in a few
-clusters after its 7 hold buffers went in, the largest (190) at the west edge among the
-FFT's twiddle ROM nets, and a retry that routed all of the round's nets again from the
-start ended with the same 510. That round is where release 1.1 stands; it has not been
-signed off.
+Release 1.1 is R21, on commit 4d12c99, tagged v1.1: `signoff run
+signoff/rugao_demod_eco1.toml --release` on R21's build ended "SIGNOFF PASS rugao_demod_eco1: 31 passed; not applicable: antenna, levels, faults". It adds the
+SATURATED register (count of saturated LLRs of the last completed packet, at 0x020) as a
+functional ECO on release 1.0's final database: the RTL, model and bench changes are a
+patch in eco/ that `make` applies to a copy, the new modules are synthesized alone and
+spliced into the release's database, and `signoff/rugao_demod_eco1.toml` signs it off
+with the same limits and a `[frozen]` table (flow/README.rst, Functional ECO 1). One `make
+signoff NUM_CORES=12 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record` on R21's clone (4d12c99, every
+stage reused by content from R19 to R21, so it ran the two sign-offs, `make reports
+checks` and `make checks-eco1`) ended "SIGNOFF PASS rugao_demod: 30 passed; not
+applicable: frozen, antenna, levels, record" with release 1.0's figures unchanged, and
+"SIGNOFF PASS rugao_demod_eco1: 30 passed; not applicable: antenna, levels, faults,
+record". The ECO added 1,371 cells (1,291 by the splice: 1,027 from the new modules'
+synthesis, 28 inverters, 236 chain-link buffers; 80 by the timing rounds), removed none,
+moved 19 release cells (17 leaf buffers of the clock leaves that the TT rounds split, and
+two buffers shifted by one site, 0.054 um, whose cause is not read) and resized 3, and rerouted
+9,538 nets; its 140 new flops lie on 14 of the 16 chains, now 1,030 to 1,040 flops long.
+Setup is +3.2 ps at SS (release 1.0: +6.1), hold +10.0 ps at FF, 130.6 mW, drop 0.98% and
+0.74% (R21 record, [runs/r21_release11.rst](runs/r21_release11.rst)). R19
+([runs/r19_release11.rst](runs/r19_release11.rst)) and R20
+([runs/r20_release11.rst](runs/r20_release11.rst)) found and fixed the splice's faults
+(new nets' parasitics dropped by the reader, unbuffered chain links); R21 found why R20's
+FF shift round ended with 510 router markers: the release's round script also routes the
+nets of every cell within 1 um of a change, whose guides the incremental global route
+draws without the routed nets' demand. ECO 1's rounds now run a copy of that script that
+routes only the changed nets, and each routed round ended with 0 markers at its first
+attempt.
 
 ## RTL freeze
 
@@ -83,7 +88,7 @@ checks-eco1` of that run. The third is R15, the previous signed-off build (RTL 4
 | Pilot loop, last pilot read to first corrected bin | at most 12 clk_qtr cycles | 41 core cycles, 11 clk_qtr cycles (`make check-pilot-loop`, R18's `make checks`) | not run on the patched RTL (the patch does not change u_pilot) | same | met |
 | Coverage | 90% of lines and branches | 99.4% and 98.7% | 99.4% and 98.6% (patched RTL) | 99.4% and 98.7% | met |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (survivor 96 is new and cannot be caught, R16 record) | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | met |
-| RTL against the final netlist | every compare point | rtl 7 of 7 with no `[[retimed]]` entry; 387 of 50,279 points rest on random runs (counted on the synthesized netlist of ed5c151) | rtl 7 of 7; 16,256 of 16,639 registers' next states proved, the rest on 64 random runs of 20,000 cycles with no difference | passed with 13 registers under `[[retimed]]`; 430 of 51,040 on random runs | met, not a full proof |
+| RTL against the final netlist | every compare point | rtl 7 of 7 with no `[[retimed]]` entry; 387 of 50,279 points rest on random runs (counted on the synthesized netlist of ed5c151) | rtl 7 of 7 with no `[[retimed]]` entry; 383 of 50,861 points rest on random runs (release run) | passed with 13 registers under `[[retimed]]`; 430 of 51,040 on random runs | met, not a full proof |
 | Final netlist against the synthesized one (equiv), netlist structure | every point; no fighting drivers | equiv 6 of 6, structure 7 of 7 | equiv 6 of 6 against the patched RTL's synthesis, structure 7 of 7 | passed | met |
 | Setup, both modes, SS / TT / FF, 5% OCV, 30 ps uncertainty, extracted | 0 ps slack | func +6.1 ps at SS (u_fft stage 3 rotator), +165.7 at TT, +231.7 at FF (`make reports`); shift +751.4 ps or more (the ECO's shift rounds, every endpoint) | func +3.2 ps at SS (u_eq/channel_upper_im[2] to ai_bi_low[10]), +159.9 at TT, +227.3 at FF; shift +751.9, +816.6, +850.3 ps | met everywhere; func clk_core +10.8 ps at SS | met |
 | Hold, both modes, SS / TT / FF | 0 ps slack | func +26.2 ps at SS, +16.6 at TT, +10.0 at FF; shift +26.2, +16.6 and +10.0 ps. Hold buffers: 4,051 at the hold stage and 264 in the ECO (R16: 15,635) | func +26.9 ps at SS, +17.2 at TT, +10.0 at FF; shift +25.8, +17.0 and +10.0 ps. The ECO's rounds added 62 hold buffers (58 FF func, 4 FF shift) | met everywhere; worst +2.8 ps at FF | met |
@@ -98,7 +103,7 @@ checks-eco1` of that run. The third is R15, the previous signed-off build (RTL 4
 | Global route overflow, router markers, DRC | 0 | 0 congested gcells; 0 router markers after routing and after each routed ECO round; drc 3 of 3 passed, 0 violations (92,053 markers of the stock rule classes) | 0 router markers after the splice and after each routed round; drc 3 of 3 passed, 0 violations (93,054 markers of the stock rule classes) | 0, 0 | met |
 | Four-state runs | no control output unknown after reset | RTL and R18's final netlist: 19 control outputs known from the end of reset, 502 cycles each (`make check-xprop-rtl`, `make check-xprop`) | patched RTL and release 1.1's final netlist: 19 control outputs known from the end of reset, 502 cycles each (`make checks-eco1`) | final netlist: 19 known | met |
 | Static IR drop | 2.5% per rail at the workload's power | 0.98% VDD, 0.74% VSS at 129.8 mW (sign-off ir, R18 release run) | 0.98% VDD, 0.74% VSS at 130.6 mW (sign-off ir, R21 record run) | 0.84% VDD, 0.73% VSS at TT | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release run (`signoff run --release`) on 08a0dc9 | SIGNOFF PASS, 30 checks, record run inside `make signoff` on 4d12c99 (release run below) | SIGNOFF PASS, 29 checks | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release run (`signoff run --release`) on 08a0dc9 | SIGNOFF PASS, 31 checks, release run (`signoff run --release`) on 4d12c99; 30 in the record run inside `make signoff` | SIGNOFF PASS, 29 checks | met |
 
 FFT_W is 12. The model's accuracy study gives error-free 64-QAM decisions from FFT_W 12
 up, and not at 11; every width gives more cells than the estimate, so 12 also comes
@@ -155,25 +160,33 @@ Nothing stands in `signoff/pending`. What remains open or is weak:
   32.9 ps). Its ECO stage ran twice, because the first was killed for memory beside a
   test of the ECO 1 splice. The nine hours given before came from runs that shared the
   machine.
-- Release 1.1 (ECO 1) is not signed off (R20 record). Its ECO stage stops in the FF
-  shift round with 510 router markers that neither the round's retry nor a full retry
-  cleared; the cause is not found. The next step is to read those clusters in the
-  layout against the round's 7 new hold buffers (all its endpoints were within the 10 ps
-  margin, none below zero). Its sign-off, the four-state run
-  of its netlist, its scan shift, its clock tree check and its reports have not run on a
-  finished build. The `[frozen]` goals of its configuration are derived from the change
-  but have not been checked against a final database.
-- SS func of ECO 1: on R20's spliced database (before any round) the new paths had +44.0
-  ps (hit register) and +132.1 ps (counter) at SS, and one release path family was at
-  -13.2 ps: u_ingress/flush's inverter drives the new modules' flush inputs beside its
-  own tree (12.0 fF in place of 2.3). The splice hangs each new port on the release net
-  as it is; the SS round has to repair it. R20's first build showed that a setup repair
-  of that round can be estimated far off (+0.2 ps estimated, -220.4 ps routed, when the
-  new logic lay spread out).
+- One `make signoff` from an empty build folder that rebuilds release 1.0 and the ECO and
+  signs off both, as a measure of its time, has not been run. R21's `make signoff` ran on
+  a clone whose stages were reused by content (R19's release 1.0 build, R20's splice,
+  R21's rounds), so it ran only the sign-offs and checks, in about 40 minutes. From the
+  parts measured: release 1.0 to the views about three hours with 12 threads (R19), the
+  splice 17 minutes, ECO 1's rounds 73, its final stage and views 13 (R21), and the two
+  sign-offs side by side with the checks about 40: about four and a half hours in all.
+- ECO 1's SS func round met the u_llrbuf push_data family that the splice's load on
+  u_ingress/flush's inverter had taken to -13.2 ps at SS (R20) with three resized cells
+  (+3.2 ps after routing). The block's worst setup path at SS is now
+  u_eq/channel_upper_im[2] to u_eq/u_equalize_upper/ai_bi_low[10], +3.2 ps at sign-off
+  (release 1.0: +6.1 ps on an FFT path): the link buffer that the splice put at that
+  flop's QN still loads it.
 - The splice places each new flop on a leaf with room and a chain with room, so its
   chain neighbours stood 42 um away at the median; 16 leaves then passed 55 ps of
-  clock-pin slew at TT and the TT round split them, moving 16 release leaf buffers
-  (R20). A splice that chose links nearer the new flops would move fewer.
+  clock-pin slew at TT and the TT rounds made 18 splits (one leaf twice), moving 17 release leaf buffers
+  (R21). The worst clock-pin slew at TT is 54.9 ps, at a new flop
+  (u_llrbuf_saturated/held[8]), against the 60 ps limit. A splice that chose links
+  nearer the new flops would move fewer.
+- ECO 1's rounds run a copy of the round script that routes only the nets a round
+  changes (R21); release 1.0's script still routes the nets of every cell within 1 um
+  of a change, which R17 needed and which gave R20's FF shift round 510 markers. The two
+  copies stay apart until release 1.0's ECO stage changes again. In R20's FF func
+  database, pin u_pilot/captured[97]'s SE had no access point for a later detailed
+  route although that round had routed clean (DRT-1231 with nothing changed); the
+  rounds' retry destroys that net's wires and routes it again, and R21's rounds met no
+  such stop. Why the pin lost its access was not found.
 - At 64-QAM the bench reaches about 42% saturated LLRs at most (1,691 of 4,032 in its
   packet): one of the three metrics of each 64-QAM point is about 0.154 times the channel
   gain, which a 10-bit input cannot push past 31. "Nearly all saturated" is shown for
@@ -236,4 +249,6 @@ Nothing stands in `signoff/pending`. What remains open or is weak:
   landing's CI run passed in 622 s. CI now also runs the ECO configuration's lock,
   design and bench on the patched RTL, which took 36 s on 3 threads alone (R19). A dry
   run of `.ci/run` with an empty HOME on a clean clone of 4d82986, on the otherwise idle
-  machine, passed in 690 s (11 min 30 s).
+  machine, passed in 690 s (11 min 30 s); the last landing's CI run passed in 824 s. A
+  dry run on a clean clone of f161096, at the lowest priority beside ECO 1's release
+  sign-off run on 12 jobs, passed in 807 s (13 min 27 s).
