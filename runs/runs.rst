@@ -200,6 +200,16 @@ are not measured before the clock tree and routing.
      - 0
      - 0 markers after every round; drc 0 violations
      - 19,792 cells and 3,792 macros (ECO 1 sign-off, SIGNOFF PASS)
+   * - R22
+     - release 1.0 (143,133 cells after synthesis) and ECO 1 (1,371 added), fresh clone
+     - one make signoff from an empty build folder: synthesis to GDS and views of both
+       releases, both sign-off configurations with --record, 15,835 s
+     - +6.1 (release 1.0) and +3.2 (ECO 1), sign-off, SS
+     - 0
+     - +10.0 ps at FF in both modes, both releases
+     - 0
+     - 0 markers after routing and every round; drc 0 violations
+     - 19,625 and 19,792 cells, 3,792 macros (both SIGNOFF PASS; final databases equal R21's)
 
 R01 (model accuracy) and R05 (mutant survivors) are not flow runs. R07's and R08's tree figures
 are in their records; R08a and R08b are clock-tree variants that R08c replaced.

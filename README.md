@@ -55,7 +55,14 @@ FF shift round ended with 510 router markers: the release's round script also ro
 nets of every cell within 1 um of a change, whose guides the incremental global route
 draws without the routed nets' demand. ECO 1's rounds now run a copy of that script that
 routes only the changed nets, and each routed round ended with 0 markers at its first
-attempt.
+attempt. R22 ([runs/r22_clean_release11.rst](runs/r22_clean_release11.rst)) then ran one
+`make signoff NUM_CORES=12 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record` on a fresh clone of
+8a64f8d with an empty build folder, on an otherwise idle machine: it rebuilt release 1.0
+and ECO 1 and signed off both in 15,835 s (4 h 24 min), ending "SIGNOFF PASS
+rugao_demod: 30 passed; not applicable: frozen, antenna, levels, record" and "SIGNOFF
+PASS rugao_demod_eco1: 30 passed; not applicable: antenna, levels, faults, record",
+with runs/signoff.csv rewritten byte for byte as committed and both final databases
+byte for byte equal to R21's.
 
 ## RTL freeze
 
@@ -134,13 +141,13 @@ The project needs the installed tools of this machine: OpenROAD-flow-scripts
 | `tests/unit/run_*.sh` | unit benches of the FFT, back end, rate buffer and control units, and of ECO 1's saturated counter (`run_saturated.sh`, on the patched copy) |
 
 `.ci/run` calls `make ci` with an empty HOME: three parts side by side, the sign-off
-checks on 8 threads and the flow on 6. A run on a clean clone of commit 4d6e130 passed
-in 29 minutes (1,742 s) on this machine, at the lowest priority beside the R16 build on
-12 threads, so it is slower than CI alone. Its parts: sign-off lock to coverage 549 s
-(mutants 399 s), synthesis 814 s, floorplan 37 s, grid 207 s, scan 33 s, global placement
-335 s, then the early sign-off and the floorplan check. Synthesis and the grid lie on the
-critical path; CI runs over the 20 minutes aimed at. A second dry run, on a clean clone
-of bf76a47, passed in 31 minutes (1,848 s) beside R16's ECO stage.
+checks on 8 threads and the flow on 6, and the ECO configuration's lock, design and
+bench on the patched RTL. A dry run on a clean clone of 4d82986, on the otherwise idle
+machine, passed in 690 s (11 min 30 s); CI's own runs of the last two landings passed in
+824 s and 567 s. Runs beside a build take longer: 807 s on a clean clone of f161096
+beside ECO 1's release sign-off, and 1,742 s on 4d6e130 beside the R16 build (its
+parts then: sign-off lock to coverage 549 s, synthesis 814 s, grid 207 s, global
+placement 335 s). Synthesis and the grid lie on the critical path.
 
 ## Documents
 
@@ -154,19 +161,15 @@ of bf76a47, passed in 31 minutes (1,848 s) beside R16's ECO stage.
 
 Nothing stands in `signoff/pending`. What remains open or is weak:
 
-- Release 1.0 was rebuilt from a clean clone with an empty build folder in R19, on an
-  otherwise idle machine: synthesis to the views in about three hours with 12 threads,
-  with the final stage's figures equal to R18's (setup +6.1 ps at SS, clk_half skew
-  32.9 ps). Its ECO stage ran twice, because the first was killed for memory beside a
-  test of the ECO 1 splice. The nine hours given before came from runs that shared the
-  machine.
-- One `make signoff` from an empty build folder that rebuilds release 1.0 and the ECO and
-  signs off both, as a measure of its time, has not been run. R21's `make signoff` ran on
-  a clone whose stages were reused by content (R19's release 1.0 build, R20's splice,
-  R21's rounds), so it ran only the sign-offs and checks, in about 40 minutes. From the
-  parts measured: release 1.0 to the views about three hours with 12 threads (R19), the
-  splice 17 minutes, ECO 1's rounds 73, its final stage and views 13 (R21), and the two
-  sign-offs side by side with the checks about 40: about four and a half hours in all.
+- One `make signoff` from an empty build folder takes 4 h 24 min (15,835 s) with 12
+  threads on this otherwise idle machine (R22): release 1.0 to its views 1 h 54 min
+  (detailed route 26 min, timing ECO 47 min), ECO 1 to its views 1 h 44 min (splice 15
+  min, five routed rounds of 13 to 16 min each), and 47 min for the ECO's cell
+  synthesis, the pictures and both sign-offs side by side with the checks. Peak memory
+  is 26.7 GB, in an ECO round, so a second detailed router beside it does not fit. The
+  nine hours once given came from runs that shared the machine. ECO 1's release run
+  (`signoff run --release`, about an hour) was not repeated on R22's build; its PASS is
+  R21's on 4d12c99.
 - ECO 1's SS func round met the u_llrbuf push_data family that the splice's load on
   u_ingress/flush's inverter had taken to -13.2 ps at SS (R20) with three resized cells
   (+3.2 ps after routing). The block's worst setup path at SS is now
@@ -245,10 +248,7 @@ Nothing stands in `signoff/pending`. What remains open or is weak:
 - Comments in `flow/settings.tcl` ("short M7 straps") and in both SDC files (scan_en
   load counts of earlier netlists) are out of date. They are inputs of every stage, so
   they are left until the next change that rebuilds from the floorplan anyway.
-- CI took 29 minutes in its dry run, against the 20 aimed at (see Running it). The last
-  landing's CI run passed in 622 s. CI now also runs the ECO configuration's lock,
-  design and bench on the patched RTL, which took 36 s on 3 threads alone (R19). A dry
-  run of `.ci/run` with an empty HOME on a clean clone of 4d82986, on the otherwise idle
-  machine, passed in 690 s (11 min 30 s); the last landing's CI run passed in 824 s. A
-  dry run on a clean clone of f161096, at the lowest priority beside ECO 1's release
-  sign-off run on 12 jobs, passed in 807 s (13 min 27 s).
+- CI stays within 20 minutes only on an idle machine: 690 s in a dry run and 567 s in
+  its last run, but 1,742 s (29 minutes) beside a full build (see Running it). The ECO
+  configuration's lock, design and bench on the patched RTL took 36 s on 3 threads alone
+  (R19).
