@@ -142,8 +142,8 @@ The project needs the installed tools of this machine: OpenROAD-flow-scripts
 
 `.ci/run` calls `make ci` with an empty HOME: three parts side by side, the sign-off
 checks on 8 threads and the flow on 6, and the ECO configuration's lock, design and
-bench on the patched RTL. A dry run on a clean clone of 4d82986, on the otherwise idle
-machine, passed in 690 s (11 min 30 s); CI's own runs of the last two landings passed in
+bench on the patched RTL. Dry runs with an empty HOME on clean clones, on the otherwise
+idle machine, passed in 661 s (00c1a82, after R22) and 690 s (4d82986); CI's own runs of the last two landings passed in
 824 s and 567 s. Runs beside a build take longer: 807 s on a clean clone of f161096
 beside ECO 1's release sign-off, and 1,742 s on 4d6e130 beside the R16 build (its
 parts then: sign-off lock to coverage 549 s, synthesis 814 s, grid 207 s, global
@@ -248,7 +248,7 @@ Nothing stands in `signoff/pending`. What remains open or is weak:
 - Comments in `flow/settings.tcl` ("short M7 straps") and in both SDC files (scan_en
   load counts of earlier netlists) are out of date. They are inputs of every stage, so
   they are left until the next change that rebuilds from the floorplan anyway.
-- CI stays within 20 minutes only on an idle machine: 690 s in a dry run and 567 s in
-  its last run, but 1,742 s (29 minutes) beside a full build (see Running it). The ECO
+- CI stays within 20 minutes only on an idle machine: 661 s in the last dry run and 567 s
+  in its last run, but 1,742 s (29 minutes) beside a full build (see Running it). The ECO
   configuration's lock, design and bench on the patched RTL took 36 s on 3 threads alone
   (R19).
