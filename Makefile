@@ -32,9 +32,8 @@ flow: place
 -include flow/backend.mk
 -include flow/checks.mk
 -include flow/reports.mk
--include flow/eco1.mk
 
-ci: ci-signoff ci-eco1 ci-early ci-floorplan
+ci: ci-signoff ci-early ci-floorplan
 
 # Content stamps
 # A stage's stamp holds the hashes of its inputs and settings. It is
@@ -175,18 +174,12 @@ timing-pairs: $(FINAL_DIR)/$(DESIGN).odb $(VIEWS_DIR)/$(DESIGN).spef
 # The reports run from a recipe rather than as a prerequisite, so that under
 # make -j they never read a final database that is still being written.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-# ECO 1 is built on release 1.0's final database first, alone, because its
-# detailed router takes about 26 GB of the machine's 47 (a timing round beside
-# a second router was killed for memory). Both sign-off runs then go side by
-# side, with the project's reports and checks of both databases.
 SIGNOFF_JOBS ?= $(NUM_CORES)
 REPORT_CORES ?= 2
 SIGNOFF_ARGS ?=
 signoff: final views runs/routed.png
 	$(MAKE) runs/units.png
-	$(MAKE) eco1
-	$(MAKE) runs/eco1_routed.png
-	$(MAKE) -j 4 signoff-command eco1-signoff-command reports-checks checks-eco1
+	$(MAKE) -j 2 signoff-command reports-checks
 
 signoff-command:
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)

@@ -16,10 +16,10 @@ CLOCK_TREE_SPEF ?= $(FLOW_BUILD)/final/views/$(DESIGN).spef
 CHECK_ENV := FLOW_HOME=$(FLOW_HOME)
 
 .PHONY: checks checks-faults check-cells check-cells-fault check-clock-tree check-clock-tree-fault \
-  check-pilot-loop check-pilot-loop-fault check-xprop check-xprop-rtl check-xprop-rtl-fault check-xprop-fault check-scan check-scan-fault
+  check-pilot-loop check-pilot-loop-fault check-saturated check-saturated-fault check-xprop check-xprop-rtl check-xprop-rtl-fault check-xprop-fault check-scan check-scan-fault
 
-checks: check-cells check-clock-tree check-pilot-loop check-xprop-rtl check-xprop check-scan check-model
-checks-faults: check-cells-fault check-clock-tree-fault check-pilot-loop-fault check-xprop-rtl-fault check-xprop-fault check-scan-fault \
+checks: check-cells check-clock-tree check-pilot-loop check-xprop-rtl check-xprop check-scan check-model check-saturated
+checks-faults: check-cells-fault check-clock-tree-fault check-pilot-loop-fault check-saturated-fault check-xprop-rtl-fault check-xprop-fault check-scan-fault \
   check-model-fault
 
 # Run a check that must fail: target name, log file, command
@@ -61,6 +61,14 @@ check-pilot-loop:
 check-pilot-loop-fault:
 	$(call expect_failure,$@,$(CHECK_BUILD)/pilot_loop_fault/check.log,\
 	  BUILD_DIR=$(CHECK_BUILD)/pilot_loop_fault tests/pilot_loop/run.sh +limit_qtr=9)
+
+# SATURATED counter against its unit bench
+check-saturated:
+	tests/unit/run_saturated.sh
+
+check-saturated-fault:
+	$(call expect_failure,$@,$(CHECK_BUILD)/saturated_fault/check.log,\
+	  SATURATED_WORK=$(CHECK_BUILD)/saturated_fault tests/unit/run_saturated.sh $(CURDIR)/rtl +count_error=1)
 
 # Known control outputs after reset, final netlist
 check-xprop:

@@ -5,7 +5,7 @@ CI_PLACED_DB := $(FLOW_BUILD)/place_global/$(DESIGN).odb
 SCAN_DB := $(FLOW_BUILD)/scan/$(DESIGN).odb
 SIGNOFF_THREADS ?= 4
 
-.PHONY: ci-signoff ci-eco1 ci-early ci-floorplan place-global
+.PHONY: ci-signoff ci-early ci-floorplan place-global
 
 # Place globally and legalize, without repair
 # The placement stage's script stops after stitching the chains, so its
@@ -22,10 +22,6 @@ place-global: $(CI_PLACED_DB)
 # Check the lock, the design, the bench, its mutants and coverage
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(CI_BUILD)/signoff -j $(SIGNOFF_THREADS)
-
-# Check the ECO's lock, its patched design and its bench
-ci-eco1: eco1-src
-	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out $(CI_BUILD)/signoff_eco1 -j $(SIGNOFF_THREADS)
 
 # Check constraints and taps on the placed design
 ci-early: $(CI_PLACED_DB)

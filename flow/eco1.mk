@@ -1,5 +1,7 @@
 # Rugao-DEMOD ECO 1: saturated LLR count on release 1.0's final database
-# Included by the Makefile. The release's RTL and flow stay as they are; the
+# Runs at commit 4d12c99 (tag v1.1), whose Makefile includes it; the Makefile
+# now lays out the RTL that carries the ECO and leaves this file out. There the
+# release's RTL and flow stay as they are; the
 # patch in eco/ is applied to a copy, whose new modules alone are synthesized
 # and spliced into the release's final database. The timing ECO, the final
 # stage and the views then run on the spliced database in a build of their own.

@@ -21,6 +21,9 @@ package demod_model_pkg;
   localparam int     T64A = 632;
   localparam int     T64B = 316;
 
+  // Largest SATURATED count, 2^24 - 1
+  localparam longint SATURATED_MAX = 64'd16777215;
+
   localparam int CODEWORD_LLRS  = 672;
   localparam int CODEWORD_BEATS = 42;
   localparam int MAX_SYMBOL_LLRS = 2016;
@@ -722,6 +725,18 @@ package demod_model_pkg;
     return sum;
   endfunction
 
+  // Count of LLRs at +31 or -31 in one symbol
+  function automatic longint symbol_saturated(input int modulation, input symbol_llrs_t llrs);
+    longint count = 0;
+    for (int p = 0; p < symbol_llr_count(modulation); p++) if (llrs[p] == 31 || llrs[p] == -31) count++;
+    return count;
+  endfunction
+
+  // Add to a SATURATED count, holding at 2^24 - 1
+  function automatic longint saturated_add(input longint count, input longint hits);
+    return (count + hits > SATURATED_MAX) ? SATURATED_MAX : count + hits;
+  endfunction
+
   // Header fields
   function automatic header_t decode_header(input logic [39:0] word);
     header_t header;
@@ -747,12 +762,23 @@ package demod_model_pkg;
   endfunction
 
   // model_packet: east-port beats and quality sum of a packet
-  // A burst shorter than the header's N gives the beats of its complete symbols only.
   function automatic void model_packet(input int width, input logic [39:0] header_word,
                                        ref logic [39:0] beats [$], input int cir_shift,
                                        input int phase_gain, input int slope_gain,
                                        input bit track_enable, ref llr_beat_t out_beats [$],
                                        output longint quality_sum);
+    longint saturated;
+    model_packet_report(width, header_word, beats, cir_shift, phase_gain, slope_gain, track_enable,
+                        out_beats, quality_sum, saturated);
+  endfunction
+
+  // model_packet_report: east-port beats, quality sum and SATURATED count of a packet
+  // A burst shorter than the header's N gives the beats of its complete symbols only.
+  function automatic void model_packet_report(input int width, input logic [39:0] header_word,
+                                              ref logic [39:0] beats [$], input int cir_shift,
+                                              input int phase_gain, input int slope_gain,
+                                              input bit track_enable, ref llr_beat_t out_beats [$],
+                                              output longint quality_sum, output longint saturated);
     header_t header = decode_header(header_word);
     bins_t x_re, x_im, f_re, f_im;
     channel_t channel;
@@ -760,6 +786,7 @@ package demod_model_pkg;
     symbol_llrs_t llrs;
     out_beats.delete();
     quality_sum = 0;
+    saturated = 0;
 
     unpack_symbol(beats, 0, x_re, x_im);
     model_cir_symbol(width, cir_shift, x_re, x_im, channel);
@@ -772,6 +799,7 @@ package demod_model_pkg;
                         phase_gain, slope_gain, track_enable, state, llrs);
       symbol_beats(header.modulation, n, llrs, out_beats);
       quality_sum += symbol_quality(header.modulation, llrs);
+      saturated = saturated_add(saturated, symbol_saturated(header.modulation, llrs));
     end
     quality_sum &= 64'hffff_ffff;
   endfunction

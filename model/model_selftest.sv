@@ -414,10 +414,11 @@ module model_selftest;
       symbol_bits_t bits [$];
       logic [39:0] beats [$];
       llr_beat_t out [$];
-      longint quality, sum = 0;
+      longint quality, saturated, sum = 0, hits = 0;
       int symbols = 4, wrong = 0, lasts = 0, expected_beats;
       build_packet(modulation, symbols, taps, 12.0, 3, 0.01, 0.002, 0.0, 1.0e-6, bits, beats);
-      model_packet(12, encode_header(modulation, symbols, 7, 0), beats, 3, 2, 3, 1'b1, out, quality);
+      model_packet_report(12, encode_header(modulation, symbols, 7, 0), beats, 3, 2, 3, 1'b1, out,
+                          quality, saturated);
       expected_beats = symbols * symbol_beat_count(modulation);
       check(out.size() == expected_beats, $sformatf("beat count %0d", out.size()));
       foreach (out[b]) begin
@@ -430,15 +431,22 @@ module model_selftest;
         for (int j = 0; j < 16; j++) begin
           logic signed [5:0] llr = out[b].data[6 * j +: 6];
           sum += (llr < 0) ? -llr : llr;
+          if (llr == 31 || llr == -31) hits++;
           if (llr == 0 || (llr > 0) != bits[n][first + j]) wrong++;
         end
       end
       check(lasts == expected_beats / 42, "codeword count");
       check(sum == quality, "quality sum");
+      check(hits == saturated, $sformatf("saturated count %0d, %0d in the beats", saturated, hits));
       check(wrong == 0, $sformatf("packet decisions, modulation %0d, %0d wrong", modulation, wrong));
-      $display("  modulation %0d: %0d beats, %0d codewords, quality %0d, %0d wrong", modulation,
-               out.size(), lasts, quality, wrong);
+      $display("  modulation %0d: %0d beats, %0d codewords, quality %0d, %0d saturated, %0d wrong", modulation,
+               out.size(), lasts, quality, saturated, wrong);
     end
+
+    // Saturated count holds at 2^24 - 1
+    check(saturated_add(SATURATED_MAX - 13, 12) == SATURATED_MAX - 1, "saturated count below the limit");
+    check(saturated_add(SATURATED_MAX - 3, 12) == SATURATED_MAX, "saturated count reaching the limit");
+    check(saturated_add(SATURATED_MAX, 12) == SATURATED_MAX, "saturated count at the limit");
   endtask
 
   // Seed here, because a declaration initializer on a variable used only through ref is dropped by Verilator

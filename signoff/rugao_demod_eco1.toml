@@ -1,4 +1,5 @@
 # Rugao-DEMOD ECO 1 sign-off
+# Runs at commit 4d12c99 (tag v1.1), which builds the ECO on release 1.0's final database
 include = "signoff/rugao_demod_eco1.limits.toml"
 design = "build/eco1/design.json"
 

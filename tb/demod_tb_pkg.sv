@@ -21,6 +21,7 @@ package demod_tb_pkg;
   localparam logic [11:0] ADDR_ABORTS  = 12'h014;
   localparam logic [11:0] ADDR_ERRORS  = 12'h018;
   localparam logic [11:0] ADDR_CLEAR   = 12'h01C;
+  localparam logic [11:0] ADDR_SATURATED = 12'h020;
 
   localparam logic [31:0] ID_VALUE     = 32'h5247_4431;
   localparam logic [31:0] CONFIG_RESET = 32'h0001_0323;
@@ -242,6 +243,7 @@ package demod_tb_pkg;
     logic [95:0] expect_data [$];
     bit expect_last [$];
     longint expect_sum;
+    longint expect_saturated;
     int clipped;
     real amplitude;
 
@@ -432,14 +434,15 @@ package demod_tb_pkg;
                          quantize(im[c], clipped), quantize(re[c], clipped)});
     endfunction
 
-    // Expected beats and quality sum from the reference model
+    // Expected beats, quality sum and saturated count from the reference model
     function void predict(input int width);
       demod_model_pkg::llr_beat_t model_beats [$];
       logic [39:0] burst [$];
       longint sum;
+      longint saturated;
       burst = beats;
-      demod_model_pkg::model_packet(width, header, burst, cir_shift, phase_gain, slope_gain,
-                                    track_enable, model_beats, sum);
+      demod_model_pkg::model_packet_report(width, header, burst, cir_shift, phase_gain, slope_gain,
+                                           track_enable, model_beats, sum, saturated);
       expect_data.delete();
       expect_last.delete();
       foreach (model_beats[j]) begin
@@ -447,6 +450,7 @@ package demod_tb_pkg;
         expect_last.push_back(model_beats[j].last);
       end
       expect_sum = sum;
+      expect_saturated = saturated;
     endfunction
 
     // Fill the packet and its expectation; returns the model's hard-decision errors

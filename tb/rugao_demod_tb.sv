@@ -232,6 +232,20 @@ module rugao_demod_tb;
   logic [31:0] config_value = CONFIG_RESET;
   longint xcheck_from = NEVER;
 
+  // SATURATED as the last packet that completed must have left it
+  logic [31:0] saturated_expect = '0;
+  int saturated_error = 0;
+  bit saturated_no_flush = 1'b0;
+
+  // SATURATED word of a tag and a count
+  function automatic logic [31:0] saturated_word(input int tag, input longint count);
+    return {8'(tag), 24'(count) ^ 24'(saturated_error)};
+  endfunction
+
+  function automatic logic [31:0] packet_saturated(input packet_c p);
+    return saturated_word(p.tag, p.expect_saturated);
+  endfunction
+
   function automatic void add_abort(input longint e, input int cause);
     abort_edge.push_back(e);
     abort_cause.push_back(cause);
@@ -509,6 +523,7 @@ module rugao_demod_tb;
                match.received, match.total_beats());
     end else begin
       reports_complete++;
+      saturated_expect = packet_saturated(match);
       if (match.received != match.total_beats())
         fail($sformatf("report of %s after %0d of %0d beats", match.describe(), match.received, match.total_beats()));
       else if (e - match.last_beat_edge > 32)
@@ -713,6 +728,29 @@ module rugao_demod_tb;
     read_finish(address, data, response);
   endtask
 
+  // Read that also gives the edge at which the register port accepted it
+  task automatic csr_read_edge(input logic [11:0] address, output longint accept_edge,
+                               output logic [31:0] data, output logic [1:0] response);
+    longint limit;
+    after_half();
+    csr_arvalid = 1'b1;
+    csr_araddr = address;
+    limit = cycle + 200;
+    at_half();
+    while (csr_arready !== 1'b1 && cycle < limit) before_half();
+    if (cycle >= limit) fail($sformatf("read of %h never accepted", address));
+    accept_edge = cycle + 1;
+    @(negedge clk_core);
+    read_pending = 1'b1;
+    csr_arvalid = 1'b0;
+    before_half();
+    if (csr_rvalid !== 1'b1) fail($sformatf("no read data in the cycle after the read of %h", address));
+    data = csr_rdata;
+    response = csr_rresp;
+    @(negedge clk_core);
+    read_pending = 1'b0;
+  endtask
+
   // Hold a write until it is accepted, leaving its response to the caller
   task automatic await_write();
     longint limit = cycle + 200;
@@ -788,6 +826,7 @@ module rugao_demod_tb;
       ADDR_ABORTS:  return "ABORTS";
       ADDR_ERRORS:  return "ERRORS";
       ADDR_CLEAR:   return "CLEAR";
+      ADDR_SATURATED: return "SATURATED";
       default:      return $sformatf("address %h", address);
     endcase
   endfunction
@@ -876,6 +915,10 @@ module rugao_demod_tb;
     command.first = first;
     command.count = count;
     run_command(command);
+  endtask
+
+  task automatic check_saturated();
+    check_register(ADDR_SATURATED, saturated_expect);
   endtask
 
   task automatic set_config(input int cir_shift, input int phase_gain, input int slope_gain,
@@ -1102,7 +1145,10 @@ module rugao_demod_tb;
     endcase
     name = (pin == CORE) ? "rst_core_n" : (pin == HALF) ? "rst_half_n" : "rst_qtr_n";
     $display("cycle %0d: %s asserted for %0d cycles", cycle, name, length);
-    if (pin == CORE) qtr_ref = -1;
+    if (pin == CORE) begin
+      qtr_ref = -1;
+      saturated_expect = saturated_word(0, 0);
+    end
     repeat (length) @(negedge clk_core);
     case (pin)
       CORE: rst_core_n = 1'b1;
@@ -1142,6 +1188,17 @@ module rugao_demod_tb;
     channel.phase_step = 0.004;
     channel.slope_step = -4.0e-6;
     channel.noise = noise;
+    return channel;
+  endfunction
+
+  // Flat channel 20% above unit gain, so the equalized points lie well past the LLR clamp
+  function automatic channel_c strong_channel();
+    channel_c channel = new();
+    channel.tap_re = '{1.2, 0.0, 0.0, 0.0};
+    channel.phase = 0.01;
+    channel.phase_step = 0.002;
+    channel.slope_step = 2.0e-6;
+    channel.noise = 0.7;
     return channel;
   endfunction
 
@@ -1223,6 +1280,7 @@ module rugao_demod_tb;
     drain();
     check_register(ADDR_PACKETS, 3);
     check_register(ADDR_ERRORS, 0);
+    check_saturated();
 
     // Both ends of llr_scale: 15 rounds almost every LLR to zero, 0 saturates most of them
     p[0] = make_packet(modulation, symbols, 15, harsh_channel());
@@ -1231,6 +1289,7 @@ module rugao_demod_tb;
     for (int i = 0; i < 3; i++) send(p[i]);
     drain();
     check_register(ADDR_PACKETS, 6);
+    check_saturated();
 
     // Strong tones at subcarriers -62 and -12 clamp the last FFT stages of every data symbol
     if (modulation == QAM16 || modulation == QAM64) begin
@@ -1241,6 +1300,7 @@ module rugao_demod_tb;
       $display("cycle %0d: three packets with clamped tones, llr_scale 0 to 2", cycle);
       drain();
       check_register(ADDR_PACKETS, 9);
+      check_saturated();
     end
 
     // Weak data through a strong channel at a constant phase of 0.75 turn
@@ -1362,6 +1422,7 @@ module rugao_demod_tb;
       if (latency < 0) fail("L unknown for the last-beat abort");
       else mac_request(next_qtr(p.final_time(latency) + offset), 1);
       drain();
+      check_saturated();
     end
 
     check_register(ADDR_ABORTS, requests);
@@ -1427,6 +1488,7 @@ module rugao_demod_tb;
     add_abort(q.header_edge, CAUSE_ABORT);
     drain();
     if (!q.reported || q.report_aborted) fail("packet started by a header inside a burst did not complete");
+    check_saturated();
     check_register(ADDR_ERRORS, 32'h0f);
     check_register(ADDR_DROPPED, 6);
     check_register(ADDR_ABORTS, 2);
@@ -1661,6 +1723,7 @@ module rugao_demod_tb;
     check_register(ADDR_ABORTS, 0);
     check_register(ADDR_ERRORS, 0);
     check_register(ADDR_CLEAR, 0);
+    check_register(ADDR_SATURATED, saturated_word(0, 0));
 
     // CONFIG fields and byte strobes
     write_register(ADDR_CONFIG, 32'hffff_ffff);
@@ -1685,16 +1748,18 @@ module rugao_demod_tb;
     write_register(ADDR_PACKETS, 32'h1234);
     write_register(ADDR_DROPPED, 32'h1234);
     write_register(ADDR_ABORTS, 32'h1234);
+    write_register(ADDR_SATURATED, 32'hffff_ffff);
     check_register(ADDR_STATUS, 0);
     check_register(ADDR_PACKETS, 0);
     check_register(ADDR_DROPPED, 0);
     check_register(ADDR_ABORTS, 0);
+    check_register(ADDR_SATURATED, saturated_word(0, 0));
 
-    // Unmapped addresses
-    check_register(12'h020, 0, 2'b10);
+    // Unmapped addresses, from 0x024 up since SATURATED
+    check_register(12'h024, 0, 2'b10);
     check_register(12'h100, 0, 2'b10);
     check_register(12'hffc, 0, 2'b10);
-    write_register(12'h020, 32'hffff_ffff, 4'hf, 2'b10);
+    write_register(12'h024, 32'hffff_ffff, 4'hf, 2'b10);
     write_register(12'h804, 32'h0, 4'hf, 2'b10);
     check_register(ADDR_CONFIG, CONFIG_RESET);
 
@@ -1783,6 +1848,7 @@ module rugao_demod_tb;
     drain();
     check_register(ADDR_STATUS, 0);
     check_register(ADDR_PACKETS, 2);
+    check_saturated();
 
     // Counters, sticky flags and CLEAR
     p = make_dropped(header_word(QPSK, 0, 220, 1), QPSK, 1);
@@ -1801,10 +1867,298 @@ module rugao_demod_tb;
     check_register(ADDR_ABORTS, 0);
     check_register(ADDR_ERRORS, 32'h11);
     check_register(ADDR_CLEAR, 0);
+    check_saturated();
     write_register(ADDR_ERRORS, 32'h11);
     check_register(ADDR_ERRORS, 0);
     write_register(ADDR_CONFIG, CONFIG_RESET);
     config_value = CONFIG_RESET;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // SATURATED tests
+
+  localparam int SATURATED_NONE = 0;
+  localparam int SATURATED_SOME = 1;
+  localparam int SATURATED_MOST = 2;
+
+  // Reads across a completion, each sweep starting one clk_half cycle later
+  localparam int LOAD_SWEEPS = 6;
+
+  // Check that the model's count of a packet falls in the class that its stimulus aims at
+  // At 64-QAM one of the three metrics of every point is 0.154 g, so no stimulus that keeps
+  // the samples inside 10 bits saturates more than about two thirds of its LLRs.
+  function automatic void check_saturated_class(input packet_c p, input int class_value);
+    longint total = longint'(p.total_beats()) * 16;
+    longint count = p.expect_saturated;
+    string text = $sformatf("%s, llr_scale %0d: model count %0d of %0d LLRs", p.describe(), p.llr_scale, count, total);
+    case (class_value)
+      SATURATED_NONE: if (count != 0) fail({text, ", expected none"});
+      SATURATED_SOME: if (count == 0 || 10 * count > 9 * total) fail({text, ", expected some"});
+      default:
+        if ((p.modulation == QAM64) ? 5 * count < 2 * total : 20 * count < 19 * total)
+          fail({text, ", expected nearly all"});
+    endcase
+    $display("cycle %0d: %s", cycle, text);
+  endfunction
+
+  // Wait for a packet's report and read SATURATED before the next packet can complete
+  task automatic check_after_report(input packet_c p, input packet_c next);
+    longint limit = cycle + 20000;
+    while (!p.reported && cycle < limit) @(negedge clk_core);
+    if (!p.reported || p.report_aborted) begin
+      fail($sformatf("%s: no complete report", p.describe()));
+      return;
+    end
+    check_register(ADDR_SATURATED, packet_saturated(p));
+    if (next != null && next.last_beat_edge >= 0)
+      fail($sformatf("read of SATURATED after %s ended after the last beat of %s", p.describe(), next.describe()));
+  endtask
+
+  // Check that a packet was flushed before it could complete
+  function automatic void check_flushed(input packet_c p, input bit report_lost);
+    if (p.received == p.total_beats())
+      fail($sformatf("%s sent all %0d beats although it was flushed", p.describe(), p.received));
+    if (report_lost && p.reported)
+      fail($sformatf("%s reported although its report was lost with clk_qtr", p.describe()));
+    if (!report_lost && !(p.reported && p.report_aborted))
+      fail($sformatf("%s: no aborted report", p.describe()));
+  endfunction
+
+  task automatic test_saturated();
+    packet_c p [12];
+    packet_c q;
+    logic [31:0] value;
+    logic [1:0] response;
+    int scales [4][3] = '{'{4, 2, 0}, '{4, 2, 0}, '{3, 1, 0}, '{3, 1, 0}};
+
+    // Reset value
+    check_register(ADDR_SATURATED, saturated_word(0, 0));
+
+    // Every modulation with none, some and nearly all LLRs saturated, back to back
+    for (int m = 0; m < 4; m++)
+      for (int k = 0; k < 3; k++) begin
+        int i = 3 * m + k;
+        int symbols = (m == SQPSK) ? 2 : 1;
+        p[i] = make_packet(m, symbols, scales[m][k], (k == SATURATED_MOST) ? strong_channel() : mild_channel());
+        check_saturated_class(p[i], k);
+        send(p[i]);
+      end
+    $display("cycle %0d: twelve short packets back to back, SATURATED read after each report", cycle);
+    for (int i = 0; i < 12; i++) check_after_report(p[i], (i < 11) ? p[i + 1] : null);
+    drain();
+    check_register(ADDR_PACKETS, 12);
+
+    // Register access with a nonzero value
+    value = packet_saturated(p[11]);
+    if (value[23:0] == 0) fail("SATURATED access checks need a nonzero count");
+    write_register(ADDR_SATURATED, 32'hffff_ffff);
+    check_register(ADDR_SATURATED, value);
+    write_register(ADDR_SATURATED, 32'h0, 4'b0101);
+    check_register(ADDR_SATURATED, value);
+    check_register(ADDR_SATURATED | 12'h003, value);
+    check_register(12'h024, 0, 2'b10);
+    write_register(12'h024, 32'h0, 4'hf, 2'b10);
+    write_register(ADDR_CLEAR, 32'h1);
+    check_register(ADDR_PACKETS, 0);
+    check_register(ADDR_SATURATED, value);
+
+    // Read and write of SATURATED accepted in one cycle
+    begin
+      bit met = 1'b0;
+      for (int delay = 0; delay < 4 && !met; delay++) begin
+        longint read_edge;
+        longint write_edge;
+        csr_pair(ADDR_SATURATED, ADDR_SATURATED, ~value, delay, read_edge, write_edge, value);
+        met = read_edge == write_edge;
+        if (value !== packet_saturated(p[11]))
+          fail($sformatf("read at edge %0d with a write at %0d gave %h", read_edge, write_edge, value));
+      end
+      if (!met) fail("a read and a write of SATURATED were never accepted in the same cycle");
+      value = packet_saturated(p[11]);
+      check_register(ADDR_SATURATED, value);
+    end
+
+    // Read SATURATED without pause across each completion; every read is the old or the new word
+    begin
+      int latest_old = -1000;
+      int earliest_new = 1000;
+      for (int sweep = 0; sweep < LOAD_SWEEPS; sweep++) begin
+        logic [31:0] old_value = saturated_expect;
+        logic [31:0] new_value;
+        longint final_edge;
+        longint accept_edge;
+        bit seen_new = 1'b0;
+        int reads = 0;
+        q = make_packet(QPSK, 1, (sweep % 2 == 0) ? 1 : 2, mild_channel());
+        new_value = packet_saturated(q);
+        if (new_value[31:24] == old_value[31:24] || new_value[23:0] == old_value[23:0])
+          fail($sformatf("%s: tag and count must both differ from the last packet's", q.describe()));
+        send(q);
+        wait_cir(q);
+        final_edge = q.final_time(latency);
+        wait_edge(final_edge - 40 + 2 * sweep);
+        while (!(q.reported && cycle > q.report_edge + 8) && cycle < final_edge + 200) begin
+          int offset;
+          csr_read_edge(ADDR_SATURATED, accept_edge, value, response);
+          offset = int'(accept_edge - final_edge);
+          reads++;
+          if (response !== 2'b00) fail($sformatf("read of SATURATED: response %b", response));
+          if (value === new_value) begin
+            if (!seen_new && offset < earliest_new) earliest_new = offset;
+            seen_new = 1'b1;
+          end else if (value === old_value) begin
+            if (seen_new) fail($sformatf("SATURATED back to the old value at %0d cycles from the last beat", offset));
+            if (offset > latest_old) latest_old = offset;
+            if (q.reported && accept_edge >= q.report_edge)
+              fail($sformatf("SATURATED still old at %0d cycles from the last beat, after the report of %s", offset, q.describe()));
+          end else
+            fail($sformatf("SATURATED read at %0d cycles from the last beat gave %h, neither the old %h nor the new %h",
+                           offset, value, old_value, new_value));
+
+          // Allow the read path a clk_qtr cycle before the last beat
+          if (offset < -8 && value === new_value)
+            fail($sformatf("SATURATED changed at %0d cycles from the last beat, before %s completed", offset, q.describe()));
+        end
+        $display("cycle %0d: %0d reads of SATURATED across the completion of %s", cycle, reads, q.describe());
+        if (!seen_new) fail($sformatf("SATURATED never took the count of %s", q.describe()));
+        drain();
+      end
+      $display("cycle %0d: SATURATED old up to %0d, new from %0d cycles from the last beat", cycle, latest_old, earliest_new);
+      if (earliest_new - latest_old != 2)
+        fail("the reads did not meet the load of SATURATED on adjacent clk_half edges");
+    end
+  endtask
+
+  task automatic test_saturated_flush();
+    packet_c p;
+    packet_c q;
+    logic [31:0] previous;
+    int offsets [4] = '{-92, -64, -44, -28};
+
+    // A completed packet to hold
+    q = make_packet(QPSK, 1, 2, mild_channel());
+    send(q);
+    drain();
+    check_register(ADDR_SATURATED, packet_saturated(q));
+
+    // The last read of a symbol reaches the demapper at t0 + 762, so a packet's quality sum is
+    // final about 100 cycles before its last beat at t0 + L. The flushes below come 92 to 28
+    // cycles before the last beat.
+
+    // MAC abort between the final quality sum and the last beat, then a clean packet
+    for (int m = 0; m < 4; m++) begin
+      longint request;
+      previous = saturated_expect;
+      p = make_packet(m, (m == SQPSK) ? 2 : 1, 0, strong_channel());
+      send(p);
+      wait_cir(p);
+      request = next_qtr(p.final_time(latency) + offsets[m]);
+      $display("cycle %0d: %s, abort at %0d cycles from the last beat", cycle, p.describe(), request - p.final_time(latency));
+      if (!saturated_no_flush) mac_request(request, 1);
+      drain();
+      check_flushed(p, 1'b0);
+      check_register(ADDR_SATURATED, previous);
+      q = make_packet(m, (m == SQPSK) ? 2 : 1, 2, mild_channel());
+      send(q);
+      drain();
+      check_register(ADDR_SATURATED, packet_saturated(q));
+    end
+
+    // clk_half reset alone in the same window
+    for (int k = 0; k < 2; k++) begin
+      longint from;
+      previous = saturated_expect;
+      p = make_packet((k == 0) ? QPSK : QAM64, 1, 0, strong_channel());
+      send(p);
+      wait_cir(p);
+      from = p.final_time(latency) + ((k == 0) ? -84 : -40);
+      wait_edge(from - 1);
+      $display("cycle %0d: %s, rst_half_n at %0d cycles from the last beat", cycle, p.describe(), from - p.final_time(latency));
+      if (!saturated_no_flush) reset_pulse(HALF, 16);
+      drain();
+      check_flushed(p, 1'b0);
+      check_register(ADDR_SATURATED, previous);
+      q = make_packet(QAM16, 1, 1, mild_channel());
+      send(q);
+      drain();
+      check_register(ADDR_SATURATED, packet_saturated(q));
+    end
+
+    // MAC abort and clk_half reset swept across the window one clk_qtr cycle at a time
+    for (int k = 0; k < 2; k++) begin
+      bit half_reset = k == 1;
+      string name = half_reset ? "rst_half_n" : "abort request";
+      previous = saturated_expect;
+      for (int offset = -92; offset <= -28; offset += 4) begin
+        p = make_packet(QPSK, 1, 0, strong_channel());
+        send(p);
+        wait_cir(p);
+        if (!saturated_no_flush) begin
+          if (half_reset) begin
+            wait_edge(p.final_time(latency) + offset - 1);
+            reset_pulse(HALF, 16);
+          end else mac_request(p.final_time(latency) + offset, 1);
+        end
+        drain();
+        check_flushed(p, 1'b0);
+        check_register(ADDR_SATURATED, previous);
+      end
+      $display("cycle %0d: %s swept from 92 to 28 cycles before the last beat", cycle, name);
+      q = make_packet(QPSK, 1, 3, harsh_channel());
+      send(q);
+      drain();
+      check_register(ADDR_SATURATED, packet_saturated(q));
+    end
+
+    // clk_qtr reset alone in the same window: the report is lost, SATURATED stays
+    previous = saturated_expect;
+    p = make_packet(QAM16, 1, 0, strong_channel());
+    send(p);
+    wait_cir(p);
+    wait_edge(p.final_time(latency) - 61);
+    $display("cycle %0d: %s, rst_qtr_n at -60 cycles from the last beat", cycle, p.describe());
+    if (!saturated_no_flush) reset_pulse(QTR, 30);
+    drain();
+    check_flushed(p, 1'b1);
+    check_register(ADDR_SATURATED, previous);
+
+    // Abort in the middle of the data reads of a saturated packet, then a clean packet
+    // as soon as the abort can no longer flush it
+    p = make_packet(QAM64, 3, 0, strong_channel());
+    q = make_packet(QAM64, 1, 1, mild_channel());
+    send(p);
+    wait_cir(p);
+    mac_request(next_qtr(p.cir_edge + 256 * 2 + 650), 1);
+    wait_edge(cycle + FLUSH_WINDOW);
+    send(q);
+    drain();
+    check_flushed(p, 1'b0);
+    check_register(ADDR_SATURATED, packet_saturated(q));
+
+    // A header inside the burst of a saturated packet flushes it in the middle of its reads
+    p = make_packet(QAM64, 4, 0, strong_channel());
+    q = make_packet(QPSK, 1, 1, mild_channel());
+    send(p, -1, 0, 256 * 4 + 190);
+    send(q);
+    wait_header(q);
+    add_abort(q.header_edge, CAUSE_ABORT);
+    drain();
+    check_flushed(p, 1'b0);
+    check_register(ADDR_SATURATED, packet_saturated(q));
+
+    // Block reset while a saturated packet leaves: SATURATED is 0, then the next packet's own count
+    p = make_packet(SQPSK, 2, 0, strong_channel());
+    send(p);
+    wait_beats(p, 30);
+    reset_pulse(CORE, 20);
+    wait_strobe(ANY);
+    repeat (8) @(negedge clk_core);
+    check_register(ADDR_SATURATED, saturated_word(0, 0));
+    q = make_packet(QAM16, 1, 1, mild_channel());
+    send(q);
+    drain();
+    check_register(ADDR_SATURATED, packet_saturated(q));
+    check_register(ADDR_PACKETS, 1);
   endtask
 
   // Name a modulation in the summary
@@ -1833,6 +2187,11 @@ module rugao_demod_tb;
     longint unsigned seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("saturated_error=%d", saturated_error));
+    saturated_no_flush = $test$plusargs("saturated_no_flush");
+    saturated_expect = saturated_word(0, 0);
+    if (saturated_error != 0) $display("expected SATURATED counts perturbed by xor %0h", saturated_error);
+    if (saturated_no_flush) $display("flushes in the SATURATED window left out");
     random_seed(seed ^ longint'(test_name.len()) * 64'h1000_0001);
     $display("test %s, clk_core period %0.3f ns, seed %0d", test_name, period_ns, seed);
 
@@ -1860,11 +2219,17 @@ module rugao_demod_tb;
       "reset_half": test_reset_half();
       "reset_qtr":  test_reset_qtr();
       "csr":        test_csr();
+      "saturated": begin
+        test_saturated();
+        drain();
+        test_saturated_flush();
+      end
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
     // Outcomes and figures
     drain();
+    check_saturated();
     foreach (packets[i]) check_outcome(packets[i]);
     if (ack_due.size() != 0) fail($sformatf("%0d abort requests never acknowledged", ack_due.size()));
     $display("packets %0d, complete reports %0d, aborted reports %0d, hard-decision errors %0d (model %0d)",

@@ -1,9 +1,9 @@
 #!/bin/sh
 # Build and run the SATURATED counter testbench with Verilator
-# Usage: run_saturated.sh [RTL_DIR [PLUSARGS]]; RTL_DIR defaults to the ECO's build copy of the RTL
+# Usage: run_saturated.sh [RTL_DIR [PLUSARGS]]; RTL_DIR defaults to the project's rtl/
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-rtl=${RTL_DIR:-$root/build/eco1/src/rtl}
+rtl=${RTL_DIR:-$root/rtl}
 if [ $# -gt 0 ]; then
   rtl=$1
   shift
