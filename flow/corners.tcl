@@ -1,7 +1,7 @@
 # ASAP7 timing corners
 
 # Read the Liberty views of every corner named in timing_corners
-# The slow corner is SS at 0.63 V and 100 C, the fast one FF at 0.77 V and 25 C.
+# The slow corner is SS at 0.63 V and 100 C, the fast one FF at 0.77 V and 0 C.
 # The macros ship a typical view only, so both corners read it and the SDC derates it.
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set vt_order {L R SL}

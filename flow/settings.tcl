@@ -58,8 +58,8 @@ set pin_plan {
 # Power grid
 # The rails follow the rows on M1 and M2. Vertical M5 and horizontal M6 straps
 # carry the current to the M8 and M9 mesh, whose M9 straps are the supply pins.
-# M6 and M8 both run west to east, so short M7 straps under the M9 straps
-# join them; they take about 10% of the M7 tracks. A 21.6 um mesh pitch left
+# M6 and M8 both run west to east, so M7 straps under the M9 straps, at the
+# same pitch, join them; they take about 10% of the M7 tracks. A 21.6 um mesh pitch left
 # a 6% static drop at the SRAMs of a trial placement, and 10.8 um held it to 1.3%.
 # At 138,000 cells, M5 and M6 straps every 5.4 um still dropped 5.5% (VDD), so
 # both now run every 2.7 um, which shortens the rails between straps by half.

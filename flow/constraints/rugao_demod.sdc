@@ -2,7 +2,7 @@
 
 # Pick the mode
 # The flow sets no mode. It then gets the func clocks with scan_en left free, so that
-# repair buffers the scan enable's 15,000 loads and fixes hold on the shift paths, which
+# repair buffers the scan enable's load, every flop, and fixes hold on the shift paths, which
 # sign-off times in both modes.
 set demod_flow 0
 if {[info exists ::SIGNOFF_MODE]} {

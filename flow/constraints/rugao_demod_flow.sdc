@@ -6,7 +6,7 @@
 # The flow's own view leaves scan_en free with no outside delay, timed on the
 # functional clocks. scan_en changes only between shift and capture, when
 # scan_clk runs at 10 ns, and sign-off holds it at 0 in func mode. Its buffer
-# tree to 17,045 flops needs more than one core period on global-route
+# tree to every flop needs more than one core period on global-route
 # parasitics (-233.5 ps, R09), so these stages give it four periods of the
 # capturing clock and move its hold check back to the launching edge. Both
 # count periods of the capturing clock (-end): counted on clk_core, the hold
