@@ -17,7 +17,8 @@ The FFT is a 512-point radix-2^3 decimation-in-frequency transform on the array 
 q = 0 to 511, which starts as the input x[q], 10-bit samples sign-extended to W bits. A
 data symbol has S = 15 - W scaled stages. The CIR has S - m, with
 m = min(S, cir_shift), because it enters 2^cir_shift smaller than the data's channel and
-would otherwise lose its precision in the scaled stages.
+would otherwise lose its precision in the scaled stages. The scaled stages are the first S
+(for the CIR, the first S - m).
 
 Stage s = 1 to 9 has span h = 2^(9-s). For every q with (q mod 2h) < h, with a = A[q]
 and b = A[q+h], it forms sum = a + b and dif = a - b per component. In a scaled stage

@@ -25,7 +25,7 @@ builds from the final database and ``make release-views`` copies into ``views``.
    * - Timing models
      - ``views/rugao_demod_slow.lib``, ``views/rugao_demod_typical.lib``,
        ``views/rugao_demod_fast.lib``
-     - Port arcs at SS (0.63 V, 100 C), TT and FF (0.77 V, 25 C), functional mode
+     - Port arcs at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C), functional mode
    * - Netlist, parasitics, constraints, layout
      - ``build/flow/final/views`` and ``build/flow/final``
      - Kept in the build, for flat timing of the chip
@@ -281,7 +281,7 @@ block.
 
 Every rising edge of clk_half and clk_qtr is a rising edge of clk_core. If a neighbour runs
 on a divided clock of its own, it must be edge-aligned with the block's (its rising edges
-on the cycles that the phase strobes mark) for the port budgets to hold.
+on the cycles that the phase strobes mark outside resets) for the port budgets to hold.
 
 The tree is built from the clk_core pin. The mux, both gates and the root buffer sit just
 inside the south edge, and one tree balanced from the mux output serves all three
@@ -545,9 +545,9 @@ Front end
 
 The front end must send each symbol in the feedforward order of the interface
 specification, x[c] with x[c+256] in beat c, so it holds half a symbol before it sends
-beat 0. It must start every burst in a cycle in which smp_phase was high. smp_phase is a
-registered clk_core output, so the front end sees it one cycle before the cycle that it
-describes and can decide in time.
+beat 0. It must start every burst in a cycle in which smp_phase was high. smp_phase repeats every
+four core cycles, so a registered front end starts a burst four cycles after a cycle in
+which it saw smp_phase high.
 
 The CIR is the first symbol of every burst. The block takes it as the channel's response
 scaled by 2^-cir_shift, so that a channel of useful amplitude fits 10 bits. Set cir_shift
@@ -569,9 +569,10 @@ MAC
 ---
 
 mac_abort_req is sampled on clk_qtr. The MAC gets one acknowledgement for each request and
-one quality report for every packet that entered, in the order of the packets, including
-each packet that an abort flushed. A reset of clk_qtr alone loses the reports of the
-packets in flight.
+one quality report for every packet that entered, except one dropped because its burst
+started out of phase, in the order of the packets, including each packet that an abort
+flushed. A reset of clk_qtr alone loses every report that has not left when it acts,
+of completed packets too.
 
 Scan
 ----

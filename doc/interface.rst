@@ -107,7 +107,8 @@ clock.
    * - llr_phase
      - out
      - 1
-     - clk_core output, high in the core cycle that ends on a clk_half edge
+     - clk_core output, high in the core cycle that ends on a clk_half edge; low while the
+       clk_half domain is in reset, a block reset included
 
 .. list-table:: Register port (north edge, clk_half)
    :header-rows: 1
@@ -138,7 +139,8 @@ clock.
      - 32
    * - csr_phase
      - out
-     - 1 (clk_core, high in the core cycle that ends on a clk_half edge)
+     - 1 (clk_core, high in the core cycle that ends on a clk_half edge; low while the clk_half
+       domain is in reset, a block reset included)
 
 .. list-table:: MAC port (north edge, clk_qtr)
    :header-rows: 1
@@ -174,7 +176,8 @@ clock.
    * - mac_phase
      - out
      - 1
-     - clk_core output, high in the core cycle that ends on a clk_qtr edge
+     - clk_core output, high in the core cycle that ends on a clk_qtr edge; low while the
+       clk_qtr domain is in reset, a block reset included
 
 .. list-table:: Timing budgets (outside delay, from the mean clock arrival at the port registers)
    :header-rows: 1
@@ -276,6 +279,16 @@ holds half a symbol before it sends beat 0.
    * - An abort after a header and before its burst
      - The packet has entered, so it is flushed: its burst is discarded and its quality
        report leaves with mac_qual_aborted high.
+   * - The cycle of a MAC abort
+     - A MAC request sampled at a clk_qtr edge acts at the next clk_qtr edge. It flushes
+       the packets whose header was sampled before that edge, and a header sampled at it or
+       later proceeds.
+   * - Beats after a gap
+     - The gap ends the burst. Beats after it are ignored, and a header starts a new
+       packet.
+   * - Beats after an abort
+     - Beats are ignored until the next header, so nothing inside the discarded burst is an
+       error, and a header starts a new packet.
 
 LLR output
 ----------
@@ -310,7 +323,13 @@ the specification's schedule.
    * - Abort in the cycle in which a packet's last beat leaves
      - That packet is complete; its report is a normal one.
    * - rst_half_n low
-     - llr_tvalid is low from the cycle the domain is in reset until it leaves reset.
+     - llr_tvalid is low from the cycle the domain is in reset until it leaves reset. If
+       a codeword was partly sent, its closing beat follows once the domain has left
+       reset.
+
+The closing beat is transferred 8 or 9 core cycles after the edge that samples a gap or a
+header inside a burst, 12 core cycles after the clk_qtr edge that samples a MAC request,
+and 6 core cycles after the clk_half domain leaves reset. It comes before any other beat.
 
 Register port
 -------------
@@ -321,10 +340,11 @@ cycles after it rises, and a master must hold each valid until its ready, as AXI
 requires. Once csr_awvalid and csr_wvalid have both been high and no write response is
 waiting, csr_awready and csr_wready are high together for one cycle, and the write takes
 effect at that edge. csr_bvalid follows in the next cycle and holds until csr_bready.
-Reads work the same way with csr_arready, and csr_rvalid holds until csr_rready.
-csr_wstrb applies per byte to writable fields. Address bits 11 to 2 select a register: in
-release 1.0 the registers lie at 0x000 to 0x01F, and release 1.1 adds SATURATED at 0x020;
-the two low bits are ignored.
+Reads work the same way with csr_arready, and csr_rvalid holds until csr_rready. A write
+or read that waits for its previous response is accepted at the second clk_half edge
+after the edge at which that response is taken.
+csr_wstrb applies per byte to writable fields. Address bits 11 to 2 select a register in
+0x000 to 0x020, and the two low bits are ignored.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -370,19 +390,28 @@ the two low bits are ignored.
    * - 0x020
      - SATURATED
      - RO
-     - from release 1.1 (release 1.0 answers SLVERR here): [23:0] the number of LLRs equal
-       to +31 or -31 in the last packet that completed without a flush, saturating at
-       2^24 - 1; [31:24] that packet's tag; reset 0
+     - [23:0] the number of LLRs equal to +31 or -31 in the last packet that completed
+       without a flush, saturating at 2^24 - 1; [31:24] that packet's tag; reset 0
 
 CONFIG fields are sampled into a packet's context when its header is accepted, so a write
-takes effect from the next packet. SATURATED counts exactly the LLRs that enter the packet's quality sum:
-every LLR sent at the east port for that packet, and no padding. It is loaded in the
-clk_core cycle in which the packet completes, the cycle in which PACKETS counts it, so it
-holds the packet's count and tag before the packet's quality report leaves the MAC port.
+takes effect from the next packet. SATURATED counts exactly the LLRs that enter the
+packet's quality sum: every LLR sent at the east port for that packet, and no padding.
+It is loaded in the clk_core cycle in which the packet completes, the cycle in which
+PACKETS counts it, so it holds the packet's count and tag before the packet's quality
+report leaves the MAC port.
 A packet that is flushed (MAC abort, a reset of clk_half or clk_qtr alone, a header inside
 a burst) never loads it, even when the flush comes after the packet's quality sum is
 final and before its last beat. Count and tag are loaded in one clk_core cycle and a read
-samples them on one clk_half edge, so a read never returns a mixture of two packets. At
+samples them on one clk_half edge, so a read never returns a mixture of two packets.
+
+A dropped header or a protocol error changes its counter and ERRORS bit two core cycles
+after the edge that samples it at the west port. A MAC request changes ABORTS and ERRORS
+bit 4 six core cycles after the clk_qtr edge that samples it. A packet's last beat
+changes PACKETS and SATURATED at the clk_half edge that transfers it. STATUS.busy rises
+one core cycle after a header is accepted and falls one core cycle before that edge, or
+with ABORTS when the packet is flushed. A read returns the value that a register held
+before the clk_half edge that accepts the read, so a change made at that edge shows in
+the next read. At
 most 16,383 x 2,016 = 33,028,128 LLRs make a packet, so the count saturates only on
 packets of more than about 8,300 64-QAM symbols with nearly every LLR saturated. cir_shift states how much smaller the CIR is than the
 data symbols' channel. phase_gain and slope_gain are the right shifts of the pilot loop's
@@ -393,35 +422,41 @@ integrators, and track_enable turns pilot tracking on.
 
    * - Case
      - Outcome
-   * - Unmapped address (release 1.1: anything but 0x000 to 0x020)
+   * - Unmapped address (anything but 0x000 to 0x020)
      - Response SLVERR (2'b10); a read returns 0 and a write changes nothing.
    * - Write to a read-only register (SATURATED included)
      - Response OKAY; nothing changes.
-   * - Read of SATURATED (release 1.1)
+   * - Read of SATURATED
      - Response OKAY, with the count and tag of the last packet that completed without a
        flush, or 0 if none has completed since rst_core_n.
    * - Read of SATURATED in the cycle in which a packet completes
      - The read returns either the old or the new value whole, never a mixture: the
        register is loaded at one clk_core edge and sampled at one clk_half edge.
    * - Abort or a reset of clk_half or clk_qtr alone between a packet's final quality sum
-       and its last beat (release 1.1)
+       and its last beat
      - SATURATED keeps its value; the flushed packet never loads it.
-   * - rst_core_n low (release 1.1)
+   * - rst_core_n low
      - SATURATED returns to 0.
-   * - rst_half_n low alone, or a write to CLEAR (release 1.1)
+   * - rst_half_n low alone, or a write to CLEAR
      - SATURATED keeps its value; the register port is closed during the reset as for every
        register.
    * - A read and a write of one register accepted in the same cycle
      - The read returns the value from before the write.
    * - A clear and a counted event in the same cycle
      - The clear wins; the event is not counted.
+   * - A write that clears an ERRORS bit and the error that sets it, in the same cycle
+     - The clear wins.
+   * - A header and a CONFIG write
+     - A header sampled at the west port at or after the edge at which a CONFIG write takes
+       effect uses the new value.
    * - rst_half_n low
      - csr_awready, csr_wready and csr_arready are low and no response is given; CONFIG
        returns to its reset value. The counters and ERRORS count in the clk_core domain
        and reset only with rst_core_n.
    * - ABORTS and resets
-     - Every MAC request counts as an abort; a reset of clk_half or clk_qtr alone counts
-       only if a packet was in flight.
+     - Abort causes that meet in one core cycle count as one abort. Apart from that, every
+       MAC request counts as an abort, and a reset of clk_half or clk_qtr alone counts only
+       if a packet was in flight.
 
 MAC port
 --------
@@ -433,10 +468,11 @@ sampled the request. Requests in consecutive cycles get acknowledgements in cons
 cycles.
 
 A quality report (mac_qual_valid high for one clk_qtr cycle) leaves for every packet that
-has entered: within 8 clk_qtr cycles after its last LLR beat, or within 8 clk_qtr cycles
+has entered, except one dropped because its burst started out of phase: within 8 clk_qtr cycles after its last LLR beat, or within 8 clk_qtr cycles
 of the abort that flushed it. Reports leave in the order in which the packets entered, at
 most one per clk_qtr cycle. The sum cannot overflow: 16,383 symbols of 2,016 LLRs of
 magnitude 31 stay below 2^32.
 
-While rst_qtr_n is low, the MAC port drives zeros and takes no requests; the reports of
-the packets that the reset flushes are lost.
+While rst_qtr_n is low, the MAC port drives zeros and takes no requests. A reset of
+clk_qtr alone loses every report that has not left when it acts, of completed packets
+too.

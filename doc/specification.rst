@@ -260,12 +260,13 @@ ASAP7 scan flop has one.
        the core does (design review R4).
    * - rst_half_n
      - register file, LLR rate buffer (both sides)
-     - Flushes every packet in flight, as an abort does. The register file returns to its
-       reset values.
+     - Flushes every packet in flight, as an abort does. A codeword that was partly sent
+       is closed once the domain leaves reset. The register file returns to its reset
+       values.
    * - rst_qtr_n
      - pilot tracking, MAC port
-     - Flushes every packet in flight. The quality reports of the flushed packets are lost
-       with the rest of the domain.
+     - Flushes every packet in flight. Every quality report that has not left is lost with
+       the rest of the domain, of completed packets too.
 
 No port accepts a transfer while the logic behind it is in reset. While any domain is in
 reset, smp_phase is low and the ingress accepts no header, so a packet can never start
@@ -445,7 +446,7 @@ absorb the difference.
 Saturated LLR count
 ~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 counts, for each packet, the LLRs that sit at +31 or -31, so that you can
+The block counts, for each packet, the LLRs that sit at +31 or -31, so that you can
 tell a packet with strong LLRs from one whose llr_scale was too small. The count is read
 in the SATURATED register (interface specification, register port). It covers exactly
 the LLRs of the quality sum, and it follows the sum through the pipeline:
@@ -584,8 +585,8 @@ Verification
 The reference model comes before the RTL and defines the arithmetic bit for bit. The
 top-level testbench is written from this specification, independently of the RTL, and
 compares every east-port beat with the model. Its runs are listed in the design review
-table with the findings that each covers; release 1.1's bench also checks SATURATED
-after every packet. Unit benches check the FFT,
+table with the findings that each covers, and it checks SATURATED after every packet.
+Unit benches check the FFT,
 the back end, the rate buffer and the control units against the model's functions.
 
 The project's own checks cover what the sign-off command does not measure: insertion
