@@ -59,8 +59,13 @@ by their plusargs (``test=...``).
      - Serious
      - An abort flushes every packet that has entered and whose last beat has not left;
        the rate buffer is told in the same cycle and closes a partly sent codeword; the
-       LLR buffer is reset as one unit.
-     - test=aborts; test=protocol; test=reset_half; test=reset_qtr
+       LLR buffer is reset as one unit, and keeps the state of a partly sent codeword on
+       the clk_core side, so that a clk_half reset closes it once the domain leaves
+       reset.
+     - test=aborts; test=protocol; test=reset_half (closing beat after a clk_half reset
+       inside a QPSK and between the halves of an SQPSK codeword, after a close owed or
+       issued for a MAC abort or a gap, none at a codeword boundary); test=reset_qtr; in
+       every run a closing beat must come before any other beat
    * - R6
      - SQPSK with an odd N ends inside a codeword, which shifts every later codeword
        boundary.

@@ -22,6 +22,9 @@ module rugao_demod_tb;
 
   localparam longint NEVER = 64'h7fff_ffff_ffff;
 
+  // Core cycles of rst_half_n offsets swept up to a closing beat
+  localparam int CLOSE_SWEEP = 12;
+
   // Domains for the reset windows
   localparam int CORE = 0;
   localparam int HALF = 1;
@@ -395,6 +398,26 @@ module rugao_demod_tb;
   // ---------------------------------------------------------------------------
   // East port
 
+  // Packets already failed for a beat that overtook their closing beat
+  bit order_failed [int];
+
+  // Closing beats that no partly sent codeword owned
+  int stray_closes = 0;
+
+  // A block reset after the packet's last beat, which closes nothing
+  function automatic bit block_reset_after(input packet_c p);
+    foreach (reset_from[CORE][i])
+      if (reset_from[CORE][i] > p.beat_edge[p.received - 1]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A codeword of the packet partly sent and not closed
+  function automatic bit close_owed(input packet_c p);
+    if (p.closed || p.received == 0 || p.received == p.total_beats()) return 1'b0;
+    if (p.received % CODEWORD_BEATS == 0) return 1'b0;
+    return !block_reset_after(p);
+  endfunction
+
   task automatic east_beat(input longint e);
     packet_c match;
     int j;
@@ -407,6 +430,7 @@ module rugao_demod_tb;
           match = p;
       end
       if (match == null) begin
+        stray_closes++;
         fail("closing beat while no codeword is partly sent");
         return;
       end
@@ -447,6 +471,19 @@ module rugao_demod_tb;
           $display("  %s: beat %0d due at edge %0d", entered[i].describe(), entered[i].received,
                    entered[i].beat_time(entered[i].received, latency));
       return;
+    end
+
+    // Check that no earlier packet still owes the closing beat of a cut codeword
+    // Packets leave in the order in which they entered, so an earlier packet whose codeword
+    // is still open when this beat leaves will send no more beats: it was cut.
+    foreach (entered[i]) begin
+      packet_c p = entered[i];
+      if (p == match) break;
+      if (close_owed(p) && !order_failed.exists(p.id)) begin
+        order_failed[p.id] = 1'b1;
+        fail($sformatf("%s beat %0d left at edge %0d before the closing beat of %s, cut after %0d beats",
+                       match.describe(), match.received, e, p.describe(), p.received));
+      end
     end
 
     // Compare LLR by LLR
@@ -1112,7 +1149,7 @@ module rugao_demod_tb;
         fail($sformatf("%s lost its beats from beat %0d with no abort at that time", p.describe(), p.received));
       else if (cause == CAUSE_CORE) begin
         if (p.closed) fail($sformatf("%s closed by a beat across a block reset", p.describe()));
-      end else if (cause != CAUSE_HALF && p.closed != partly)
+      end else if (p.closed != partly)
         fail($sformatf("%s cut after %0d beats: closing beat %s", p.describe(), p.received,
                        p.closed ? "sent at a codeword boundary" : "missing"));
       if (p.closed && !partly) fail($sformatf("%s closed at a codeword boundary", p.describe()));
@@ -1597,6 +1634,36 @@ module rugao_demod_tb;
     check_register(ADDR_ERRORS, 0);
   endtask
 
+  // Give a packet another tag and predict it again
+  function automatic void set_tag(input packet_c p, input int tag);
+    p.tag = tag;
+    p.header = header_word(p.modulation, p.symbols, tag, p.llr_scale);
+    p.predict(FFT_W);
+  endfunction
+
+  // Check the closing beat of a codeword cut around the last clk_half reset
+  function automatic void check_close_across_reset(input packet_c p, input bit cut_by_reset);
+    longint from = reset_from[HALF][reset_from[HALF].size() - 1];
+    longint to = reset_to[HALF][reset_to[HALF].size() - 1];
+    if (p.received == 0 || p.received % CODEWORD_BEATS == 0)
+      fail($sformatf("%s cut after %0d beats, not inside a codeword", p.describe(), p.received));
+    else if (!p.closed)
+      fail($sformatf("%s cut after %0d beats: no closing beat after rst_half_n", p.describe(), p.received));
+    else if (p.close_edge <= to && (cut_by_reset || p.close_edge >= from + margin_in(HALF, HALF)))
+      fail($sformatf("closing beat of %s at edge %0d, before clk_half left reset at edge %0d",
+                     p.describe(), p.close_edge, to));
+    else
+      $display("cycle %0d: %s closed at edge %0d, rst_half_n low from edge %0d to %0d", cycle, p.describe(),
+               p.close_edge, from, to);
+    if (!p.reported || !p.report_aborted) fail($sformatf("%s: no aborted report", p.describe()));
+  endfunction
+
+  function automatic void check_complete(input packet_c p);
+    if (p.received != p.total_beats() || !p.reported || p.report_aborted)
+      fail($sformatf("%s after a cut by rst_half_n did not complete: %0d beats, report %0b aborted %0b",
+                     p.describe(), p.received, p.reported, p.report_aborted));
+  endfunction
+
   task automatic test_reset_half();
     packet_c p;
     packet_c ignored;
@@ -1652,6 +1719,121 @@ module rugao_demod_tb;
     check_register(ADDR_PACKETS, 1);
     check_register(ADDR_DROPPED, 0);
     check_register(ADDR_ERRORS, 0);
+    if (latency < 0) fail("L unknown for the cuts by rst_half_n");
+
+    // QPSK with DCM cut by rst_half_n after beat 20 of its codeword, then a packet like it
+    p = make_packet(QPSK, 1, 0, mild_channel(), 1'b1);
+    set_tag(p, 0);
+    send(p);
+    wait_cir(p);
+    wait_edge(p.beat_time(20, latency));
+    $display("cycle %0d: %s, rst_half_n after %0d beats", cycle, p.describe(), p.received);
+    reset_pulse(HALF, 24);
+    q = make_packet(QPSK, 1, 0, mild_channel(), 1'b1);
+    set_tag(q, 0);
+    send_item(first_cycle_item(q));
+    drain();
+    check_close_across_reset(p, 1'b1);
+    check_complete(q);
+
+    // SQPSK cut by rst_half_n between the two symbols of its codeword
+    p = make_packet(SQPSK, 2, 1, mild_channel(), 1'b1);
+    send(p);
+    wait_cir(p);
+    wait_edge(p.beat_time(20, latency) + 80);
+    $display("cycle %0d: %s, rst_half_n after %0d beats", cycle, p.describe(), p.received);
+    reset_pulse(HALF, 24);
+    q = make_packet(SQPSK, 2, 1, mild_channel(), 1'b1);
+    send_item(first_cycle_item(q));
+    drain();
+    if (p.received != symbol_beats(SQPSK))
+      fail($sformatf("%s cut after %0d beats, expected between its symbols", p.describe(), p.received));
+    check_close_across_reset(p, 1'b1);
+    check_complete(q);
+
+    // MAC abort or gap cuts a codeword; rst_half_n follows while its close is owed, issued or leaving
+    // Anchor the sweep to the closing beat that the same cut sends without a reset, and start it
+    // CLOSE_SWEEP cycles earlier: the rst_half_n synchronizers take several cycles to act, so the
+    // first offsets meet the flush itself and the last ones come after the close has left.
+    for (int kind = 0; kind < 2; kind++) begin
+      string name;
+      int close_delay = -1;
+      int caught = 0;
+      int left = 0;
+      if (kind == 0) name = "abort request";
+      else name = "gap";
+      for (int offset = -1; offset <= CLOSE_SWEEP; offset++) begin
+        longint cut;
+        west_item_c item = new();
+        p = make_packet(QPSK, 4, 1, mild_channel());
+        item.packet = p;
+        item.header = p.header;
+        if (kind == 1) item.gap_at = 256 + latency - 60;
+        send_item(item);
+        wait_cir(p);
+        cut = (kind == 0) ? next_qtr(p.cir_edge + 256 + latency - 60) : p.cir_edge + item.gap_at;
+        fork
+          if (kind == 0) mac_request(cut, 1);
+          else add_abort(cut, CAUSE_ABORT);
+          if (offset >= 0) begin
+            wait_edge(cut + close_delay - CLOSE_SWEEP + offset - 1);
+            $display("cycle %0d: %s, %s at edge %0d, rst_half_n %0d cycles before its closing beat was due",
+                     cycle, p.describe(), name, cut, CLOSE_SWEEP - offset);
+            reset_pulse(HALF, 24);
+          end
+        join
+        drain();
+
+        // Measure the close of a cut without a reset first
+        if (offset < 0) begin
+          if (!p.closed) begin
+            fail($sformatf("%s cut by the %s after %0d beats: closing beat missing", p.describe(), name, p.received));
+            break;
+          end
+          close_delay = int'(p.close_edge - cut);
+          $display("cycle %0d: closing beat %0d cycles after the %s", cycle, close_delay, name);
+          continue;
+        end
+        check_close_across_reset(p, 1'b0);
+        if (p.closed && p.close_edge > reset_to[HALF][reset_to[HALF].size() - 1]) caught++;
+        else if (p.closed) left++;
+      end
+      $display("cycle %0d: %s sweep: %0d closes after rst_half_n, %0d before it acted", cycle, name, caught, left);
+      if (caught == 0 || left == 0)
+        fail($sformatf("rst_half_n sweep after the %s: %0d closes after the reset and %0d before it, expected some of each",
+                       name, caught, left));
+    end
+    check_register(ADDR_ERRORS, 32'h14);
+
+    // rst_half_n swept across the last beat of a codeword: a close only inside the codeword
+    begin
+      int boundary = 0;
+      for (int offset = -10; offset <= 4; offset++) begin
+        int strays;
+        p = make_packet(QPSK, 2, 1, mild_channel());
+        send(p);
+        wait_cir(p);
+        wait_edge(p.beat_time(CODEWORD_BEATS - 1, latency) + offset);
+        strays = stray_closes;
+        reset_pulse(HALF, 24);
+        drain();
+        $display("cycle %0d: %s, rst_half_n at %0d cycles from beat 41: %0d beats, closing beat %0b",
+                 cycle, p.describe(), offset + 1, p.received, p.closed || stray_closes != strays);
+        if (p.received == CODEWORD_BEATS) begin
+          boundary++;
+          if (stray_closes != strays)
+            fail($sformatf("%s: closing beat after rst_half_n at its codeword boundary", p.describe()));
+        end else check_close_across_reset(p, 1'b1);
+      end
+      if (boundary == 0) fail("rst_half_n never met a codeword boundary");
+    end
+
+    // Clean packet after the sweeps
+    q = make_packet(QAM16, 1, 1, mild_channel(), 1'b1);
+    send(q);
+    drain();
+    check_complete(q);
+    check_register(ADDR_PACKETS, reports_complete);
   endtask
 
   task automatic test_reset_qtr();
