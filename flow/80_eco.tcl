@@ -358,45 +358,14 @@ foreach net [$block getNets] {
   }
 }
 
-# Route the nets of the cells near a changed one again too
-# R17's FF func round (217 hold buffers) stopped twice with DRT-1231 on
-# routed nets of pilot capture flops near the new buffers, with or without a
-# free site beside them, and routed each such net once its wires were gone.
-# Its third attempt then kept 38 shorts and end-of-line faults at those
-# flops. These nets are routed again from their old guides.
-set reach [$block micronsToDbu 1.0]
-set bin_size [$block micronsToDbu 10.0]
-set bins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  dict lappend bins [expr {[$box xMin] / $bin_size}],[expr {[$box yMin] / $bin_size}] $inst
-}
-set neighbour_nets 0
-foreach changed_inst $changed_insts {
-  set box [$changed_inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  for {set bx [expr {$x0 / $bin_size - 1}]} {$bx <= $x1 / $bin_size} {incr bx} {
-    for {set by [expr {$y0 / $bin_size - 1}]} {$by <= $y1 / $bin_size} {incr by} {
-      if {![dict exists $bins $bx,$by]} continue
-      foreach inst [dict get $bins $bx,$by] {
-        set other [$inst getBBox]
-        if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $nets [$net getName]]} {
-            dict set nets [$net getName] $net
-            incr neighbour_nets
-          }
-        }
-      }
-    }
-  }
-}
-puts "eco: $round routes $neighbour_nets nets of nearby cells again"
+# Route only the changed nets
+# Routing the nets of every cell within 1 um of a changed one as well, which
+# R17's FF func round needed at the pilot capture flops, left R20's FF shift
+# round with 510 markers and R23's first FF func round (129 hold buffers,
+# 4,657 neighbour nets) with 169: the incremental global route counts no
+# demand of the nets that keep their wires, so their guides cross full gcells.
+# A pin that loses its access point, and a marker that the router leaves, are
+# handled below, net by net.
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -410,8 +379,12 @@ global_route -end_incremental -allow_congestion -congestion_report_file congesti
 
 # Route in detail
 # On a routed block the router can stop with DRT-1231 (a pin without access
-# point) on a net that the round did not touch. The wires of each such net
-# are destroyed too and the route is run again, at most twice.
+# point) on a net that the round did not touch, and it can end with markers
+# between a changed net and a routed neighbour that it does not rip up (R20's
+# probe: a hold buffer's net against a port net at the die's edge, three
+# shorts unchanged through 60 iterations). The wires of each such net are
+# destroyed and the route is run again, at most three times; a marker on a
+# supply net names only its signal nets.
 proc failed_pin_nets {log_name} {
   global block
   set nets {}
@@ -427,15 +400,49 @@ proc failed_pin_nets {log_name} {
   close $log
   return $nets
 }
+proc marker_nets {report_name} {
+  global block
+  set nets {}
+  set report [open $report_name]
+  foreach line [split [read $report] \n] {
+    if {![string match "*srcs:*" $line]} continue
+    # Names keep their escapes (u_fft/g_stage\[3\]...), so they are not read as a list
+    foreach {source name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: marker names net $name, which the database does not hold"
+      }
+      if {[$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets $name $net
+      }
+    }
+  }
+  close $report
+  return $nets
+}
 set attempt 1
 while {1} {
-  utl::teeFileBegin drt_$round.log
+  utl::teeFileBegin drt_${round}_$attempt.log
   set failed [catch {detailed_route -output_drc route_drc_$round.rpt -verbose 1} message]
   utl::teeFileEnd
-  if {!$failed} break
-  set blocked [failed_pin_nets drt_$round.log]
-  if {[dict size $blocked] == 0 || $attempt == 3} {
-    error "eco: $round detailed route failed: $message"
+  if {$failed} {
+    set blocked [failed_pin_nets drt_${round}_$attempt.log]
+    set reason "stopped on pins without access point"
+    if {[dict size $blocked] == 0} {
+      error "eco: $round detailed route failed: $message"
+    }
+  } else {
+    set markers [count_markers route_drc_$round.rpt]
+    puts "eco: $round attempt $attempt, $markers router markers left (route_drc_$round.rpt)"
+    if {$markers == 0} break
+    set blocked [marker_nets route_drc_$round.rpt]
+    set reason "left $markers markers"
+    if {[dict size $blocked] == 0} {
+      error "eco: $round left $markers router markers on no signal net"
+    }
+  }
+  if {$attempt == 4} {
+    error "eco: $round detailed route $reason after $attempt attempts"
   }
   dict for {name net} $blocked {
     set wire [$net getWire]
@@ -443,13 +450,8 @@ while {1} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: $round detailed route stopped on pins without access point, [dict size $blocked] more nets routed again: [dict keys $blocked]"
+  puts "eco: $round detailed route $reason, [dict size $blocked] nets routed again: [dict keys $blocked]"
   incr attempt
-}
-set markers [count_markers route_drc_$round.rpt]
-puts "eco: $round $markers router markers left (route_drc_$round.rpt)"
-if {$markers > 0} {
-  error "eco: $round left $markers router markers"
 }
 set antennas [check_antennas -report_file antennas_$round.rpt]
 puts "eco: $round $antennas antenna violations"
