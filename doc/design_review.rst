@@ -158,8 +158,8 @@ by their plusargs (``test=...``).
      - The hit register and the accumulator clear on reset and flush, as the quality sum's
        pipeline does, and the accumulator again at packet end.
      - test=saturated (a clean packet after each flushed, heavily saturated one; the
-       first packet after rst_core_n); four-state runs of the patched RTL and of the
-       ECO's final netlist; unit bench of the counter
+       first packet after rst_core_n); four-state runs of the RTL and of the final
+       netlist; unit bench of the counter
    * - E3
      - The timing rounds route only the nets that they change, so the new nets and clock
        pins would be timed on pin loads alone until sign-off.
@@ -171,7 +171,8 @@ by their plusargs (``test=...``).
        again only the nets that they change: with the nets of every neighbouring cell
        as well, R20's FF shift round ended with 510 router markers (R21).
      - ECO record: clock-pin slew of every leaf that gained sinks, setup and hold of the
-       new paths from the routed extraction
+       new paths from the routed extraction (R21). Applies to ECO 1's layout at v1.1; the
+       block is now laid out from the RTL that carries the ECO.
    * - E4
      - Linked to the nearest chain, about 100 new flops clustered in the demapper would
        make one or two chains 1,065 flops or longer.
@@ -181,7 +182,8 @@ by their plusargs (``test=...``).
        buffer at the new flop drives the link out of it, and a buffer at the release flop
        drives a link into it that came straight from a QN (R20).
      - Scan shift through every chain of the ECO's final database; chain lengths in the
-       ECO record
+       ECO record (R21). Applies to ECO 1's layout at v1.1; scan replacement now stitches
+       the new flops with the rest.
    * - E5
      - A change derived from a full resynthesis renames demapper cells and remaps the read
        multiplexer, which the release database, with scan flops and hold and repair
@@ -192,8 +194,9 @@ by their plusargs (``test=...``).
        modules change only by their ports, an OR stage ahead of the read data and
        response registers and the SLVERR decode.
      - ECO sign-off: frozen (pins, pin order and outline kept, no release cell removed,
-       moved cells bounded by a goal), equiv against the patched
-       RTL's synthesis, rtl against the patched RTL
+       moved cells bounded by a goal), equiv against the patched RTL's synthesis, rtl
+       against the patched RTL (R21). Applies to ECO 1's layout at v1.1; the RTL now
+       carries the three modules, which synthesis flattens with the rest.
 
 Coverage on the current RTL
 ---------------------------
