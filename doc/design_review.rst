@@ -201,42 +201,42 @@ by their plusargs (``test=...``).
 Coverage on the current RTL
 ---------------------------
 
-The RTL changed at ed5c151 (registers sized to their value ranges). The rows were run
-again on it as follows. Run R16 is the clean rebuild of that RTL, whose routed database
-failed structure and equiv. Run R17 rebuilt it from the tree on with that fixed and
-reached sign-off, which passed 29 checks and failed slack on one item (hold in shift
-mode at FF). Run R18 took R17's routed database through the ECO again and passed the
-release sign-off run with 31 checks.
+The RTL last changed at 2f2785e (the LLR buffer's closing beat after a clk_half reset),
+after 24991ad carried ECO 1 into it, and the bench at 5cdca73. Run R23 is the new layout
+of that RTL, and its sign-off inside ``make signoff`` passed 30 checks.
 
 .. list-table::
    :header-rows: 1
    :widths: 10 50 40
 
    * - Rows
-     - Run on ed5c151
+     - Run on the current RTL
      - Result
-   * - R1, R2, R3, R5, R6, R9, R10, R14, R15, R16
-     - The bench under sign-off (run R18's release sign-off run), every test, and the same
-       tests on R18's final netlist (gatesim)
-     - 14 of 14 bench items and 22 of 22 gatesim items passed; latency 876 cycles for
+   * - R1, R2, R3, R5, R6, R9, R10, R14, R15, R16, E1, E2
+     - The bench under sign-off (R23's sign-off run), every test, and the same tests on
+       R23's final netlist (gatesim)
+     - 15 of 15 bench items and 24 of 24 gatesim items passed; latency 876 cycles for
        every modulation, spread 0
-   * - R4
-     - test=reset_core in the bench; the four-state run of the RTL (``make
-       check-xprop-rtl``)
-     - passed on the RTL and on R18's final netlist; 19 control outputs known from the
-       end of reset
+   * - R4, E2
+     - test=reset_core in the bench; the four-state runs of the RTL and of R23's final
+       netlist (``make check-xprop-rtl``, ``make check-xprop``)
+     - passed; 19 control outputs known from the end of reset
+   * - E2
+     - Unit bench of the SATURATED counter (``make check-saturated``)
+     - passed
    * - R7
-     - Scan shift through every chain (``make check-scan``) on R18's final database
-     - passed; 16 chains (15 of 1,030 flops and one of 1,018), every bit out
+     - Scan shift through every chain (``make check-scan``) on R23's final database
+     - passed; 16 chains of 1,038 flops, every bit out
    * - R8
-     - Sign-off ir check (run R18)
-     - passed; 0.98% on VDD and 0.74% on VSS at 129.8 mW
+     - Sign-off ir check (R23)
+     - passed; 1.01% on VDD and 0.74% on VSS at 130.1 mW
    * - R11
-     - Floorplan check of the CI dry run on 4d6e130 (the floorplan of run R16)
+     - Floorplan check of the CI dry run on 2e8f82d
      - 64 of 64 checks passed
    * - R12
      - Model accuracy study
-     - not run again: the model and FFT_W did not change
+     - not run again: the arithmetic and FFT_W did not change
    * - R13
      - FFT unit bench (``tests/unit/run_fft.sh``); synthesis cell count
-     - passed; 143,133 cells and nine macros after synthesis (runs R16 and R17)
+     - the FFT unit bench was not run again (the FFT's RTL is unchanged since ed5c151);
+       143,928 cells and nine macros after synthesis (R23)

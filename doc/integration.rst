@@ -32,16 +32,16 @@ builds from the final database and ``make release-views`` copies into ``views``.
 
 The timing models are written in functional mode, one corner a session, without the
 block's input drive and port delays. ``make check-model`` times their port paths with
-the port budgets below and compares them with flat timing of the final database. On R17
-the models' setup slack lay within 46 ps of flat timing at SS (29 ps at FF), and their
-hold slack was 4 to 40 ps better than flat at every corner, because a model holds no
+the port budgets below and compares them with flat timing of the final database. On R23
+the models' setup slack lay within 44 ps of flat timing at SS (29 ps at FF), and their
+hold slack was 4 to 39 ps better than flat at every corner, because a model holds no
 on-chip variation inside the block. Keep that much hold margin at the block's ports, or
 time the block flat from its netlist and parasitics.
 
 Outline and pins
 ----------------
 
-The die is 293.76 x 149.04 um (43,782 um^2), and its core sits 2.16 um inside the die edge
+The die is 295.92 x 150.12 um (44,424 um^2), and its core sits 2.16 um inside the die edge
 on every side. The outline is sized from the netlist at 54% utilization, so it changes
 when the netlist does, and sign-off holds it to 45,721 um^2 at most. The ring between the
 core and the die edge holds only the pins.
@@ -199,10 +199,10 @@ Liberty power, and the channel store at 5 mW.
      - 2.5% of the supply
    * - SRAM allowance on top of the Liberty power
      - 29 mW (eight macros at 3 mW, the channel store at 5 mW)
-   * - Power at the workload's activity, with the allowance (R18 release sign-off run, R19 alike)
-     - 129.8 mW
-   * - Worst static drop at TT, VDD and VSS (R18 release sign-off run, R19 alike)
-     - 0.98% and 0.74%, both at an SRAM
+   * - Power at the workload's activity, with the allowance (R23 sign-off)
+     - 130.1 mW
+   * - Worst static drop at TT, VDD and VSS (R23 sign-off)
+     - 1.01% and 0.74%, both at an SRAM
 
 The drop depends far more on where the switching is than on the total power, so the
 figures below give the activity that each assumes. Sign-off's figure, at the workload's
@@ -210,22 +210,22 @@ activity from the bench, is the one the limit applies to. The flow's final stage
 a second figure at the slow corner with OpenSTA's default activity, which is a
 pessimistic estimate for floorplanning and not the block's drop in use.
 
-.. list-table:: Static drop and the activity it assumes (release 1.0)
+.. list-table:: Static drop and the activity it assumes
    :header-rows: 1
 
    * - Figure
      - Corner and activity
      - Power
      - VDD, VSS
-   * - Sign-off ir (the limit's figure, R18 and R19)
+   * - Sign-off ir (the limit's figure, R23)
      - TT, the workload's activity (bench run test=workload)
-     - 129.8 mW
-     - 0.98%, 0.74%
-   * - Flow, final stage (R19)
+     - 130.1 mW
+     - 1.01%, 0.74%
+   * - Flow, final stage (R23)
      - SS at 0.63 V, OpenSTA's default activity
      - not printed
-     - 4.39%, 4.68%
-   * - ``scripts/report_ir_activity.tcl`` on R19's final database
+     - 4.57%, 4.32%
+   * - ``scripts/report_ir_activity.tcl`` on release 1.0's final database (R19)
      - TT, OpenSTA's default activity
      - 337.2 mW
      - 6.40%, 6.80%
@@ -234,13 +234,10 @@ pessimistic estimate for floorplanning and not the block's drop in use.
      - 70.2, 138.6, 290.6, 484.9 and 873.6 mW
      - 0.88%, 0.92%, 1.67%, 1.76% and 2.48% on VDD; 0.79% to 1.81% on VSS
 
-Release 1.1 (ECO 1, R21): sign-off ir at the workload's activity 0.98% and 0.74% at
-130.6 mW; the flow's final stage at SS with the default activity 4.50% and 4.64%.
-
 OpenSTA's default activity toggles every input in 10% of cycles and propagates it through
-the logic, where the arithmetic raises it well above any register's rate. Its worst point
-lies in the pilot loop's multiply-accumulate (near x 174 um, y 118 um), which in use works
-for a few cycles a symbol. With every data net at one rate, the drop stays at the SRAMs'
+the logic, where the arithmetic raises it well above any register's rate. On R19's
+database its worst point lay in the pilot loop's multiply-accumulate, which in use works
+for a few cycles a symbol. With every data net at one rate, the drop stayed at the SRAMs'
 share (about 0.9%) up to 0.4 transitions per cycle, and the block would reach the 2.5%
 limit only at about 4 transitions per cycle on every net, 874 mW, which glitch-free
 logic cannot switch. A hot spot of concentrated activity can reach it sooner, as the
@@ -288,12 +285,12 @@ inside the south edge, and one tree balanced from the mux output serves all thre
 functional clocks, with the gates as sinks of the clk_core tree. The SRAM clock pins hang
 on the nearest register leaf of their clock, each through a buffer of its own; the timing
 ECO hangs a pin that arrives more than 20 ps after its clock's latest register one level
-nearer the root (in R18 the two LLR regfiles' read clocks, which had set clk_half's skew
-at 80.8 ps with macro pins counted; 32.9 ps after the move). The block
+nearer the root (the two LLR regfiles' read clocks in R18 and in R23, where they came 25.9
+and 23.4 ps late at TT). The block
 is timed with 30 ps of setup and 8 ps of hold uncertainty on every clock, so your
 clock's jitter at the pin must fit within those figures.
 
-.. list-table:: Insertion delay and skew from the clock pin, R18 final database with its extraction (each corner in a session of its own)
+.. list-table:: Insertion delay and skew from the clock pin, R23 final database with its extraction (each corner in a session of its own)
    :header-rows: 1
 
    * - Clock
@@ -303,56 +300,62 @@ clock's jitter at the pin must fit within those figures.
      - Limit
    * - clk_core
      - Insertion delay, shortest to longest
-     - 229.4 to 273.2 ps
-     - 151.3 to 193.5 ps
+     - 236.1 to 286.6 ps
+     - 157.1 to 203.3 ps
      - 350 ps
    * - clk_core
      - Mean arrival at the registers
-     - 251.6 ps
-     - 170.1 ps
+     - 256.5 ps
+     - 173.8 ps
      -
    * - clk_core
      - Skew
-     - 43.8 ps
-     - 42.2 ps
+     - 50.6 ps
+     - 46.2 ps
      - 80 ps
    * - clk_half
      - Insertion delay, shortest to longest
-     - 231.3 to 264.1 ps
-     - 146.1 to 175.2 ps
+     - 230.6 to 258.6 ps
+     - 149.2 to 175.3 ps
      - 420 ps
    * - clk_half
      - Mean arrival at the registers
-     - 256.9 ps
-     - 170.1 ps
+     - 253.5 ps
+     - 170.5 ps
      -
    * - clk_half
-     - Skew, alone and with clk_core
-     - 32.9 ps, 43.8 ps
-     - 29.1 ps, 47.4 ps
+     - Skew, alone and over both clocks
+     - 28.0 ps, 56.0 ps
+     - 26.1 ps, 54.2 ps
      - 80 ps
    * - clk_qtr
      - Insertion delay, shortest to longest
-     - 232.4 to 263.6 ps
-     - 148.9 to 177.0 ps
+     - 203.9 to 256.4 ps
+     - 130.6 to 174.2 ps
      - 420 ps
    * - clk_qtr
      - Mean arrival at the registers
-     - 248.6 ps
-     - 163.4 ps
+     - 234.3 ps
+     - 151.5 ps
      -
    * - clk_qtr
-     - Skew, alone and with clk_core
-     - 31.2 ps, 43.8 ps
-     - 28.1 ps, 44.6 ps
+     - Skew, alone and over both clocks
+     - 52.5 ps, 82.7 ps
+     - 43.6 ps, 72.8 ps
      - 80 ps
+
+The limit on skew across two clocks applies to the pairs of registers that exchange
+data. Over those pairs the skew at SS is 37.6 ps between clk_core and clk_half and 65.1
+ps between clk_core and clk_qtr (``make check-clock-tree``, with the pin's driver). Over
+every register of both clocks, as in the table, clk_qtr's earliest registers and
+clk_core's latest stand 82.7 ps apart. The pairs that the check collects (up to eight
+paths for each endpoint) do not include them.
 
 The figures are taken from the pin itself, without the BUFx4 driver that the block's
 SDC assumes there, which adds about 19 ps. The views stage writes them for each corner (``clock_tree_slow.rpt``,
 ``clock_tree_typical.rpt`` and ``clock_tree_fast.rpt`` in the final folder), and ``make
 reports`` writes them with the driver under ``build/reports``. The tree stage's estimate on
-placement parasitics, with the driver, was about 35 ps higher at SS (R16: clk_core 289.3
-to 323.9 ps, against 248.4 to 292.1 ps routed and extracted in R17).
+placement parasitics, with the driver, was about 35 ps higher at SS in R16 and R17.
 
 Balance your tree so that the clock reaches the neighbours' port registers together with
 the mean arrival at the block's registers. In practice, give the block's clk_core pin the
@@ -590,7 +593,7 @@ inverted output, so each flop inverts the bit that it passes on, and a chain's p
 follows from its length. Take it from the final netlist when you write patterns. No
 chain ends on a synchronizer's first stage.
 
-Chains 0 to 14 hold 1,030 flops each and chain 15 holds 1,018, 16,468 in all (R16 and R17).
+Each of the 16 chains holds 1,038 flops, 16,608 in all (R23).
 
 scan_en drives every flop through a buffer tree of its own. Because it is held constant
 in both signed-off modes, its delay is not part of sign-off. Change it only while scan_clk
@@ -615,7 +618,7 @@ Pin tables
 ----------
 
 The tables below are generated by ``python3 scripts/lef_pins.py views/rugao_demod.lef``
-from the abstract of R17's final database, which is committed with the timing models. The pins are placed in the placement
+from the abstract of R23's final database, which is committed with the timing models. The pins are placed in the placement
 stage and do not move after it. Positions are pin centres in um from the die origin, x
 along the north and south edges and y along the west and east edges. A bus whose bits
 are evenly spaced in bit order takes one row, with the first named bit at the first
@@ -628,7 +631,7 @@ position. The power pins are the straps of the section Power.
    ===========  ==========  ===========  ==========
    Macro        Width (um)  Height (um)  Area (um2)
    ===========  ==========  ===========  ==========
-   rugao_demod  293.760     149.040      43782.0
+   rugao_demod  295.920     150.120      44423.5
    ===========  ==========  ===========  ==========
 
 .. table:: North side, x of each pin centre
@@ -636,149 +639,149 @@ position. The power pins are the straps of the section Power.
    =================  =========  =====  ==================  ==========
    Pin                Direction  Layer  Position (um)       Pitch (um)
    =================  =========  =====  ==================  ==========
-   csr_rdata[2]       output     M5     153.804
-   csr_rdata[0]       output     M5     153.900
-   csr_rdata[9]       output     M5     153.996
-   csr_phase          output     M5     154.092
-   csr_rdata[1]       output     M5     154.188
-   csr_rdata[3]       output     M5     154.284
-   csr_rdata[6]       output     M5     154.380
-   csr_rdata[8]       output     M5     154.476
-   csr_araddr[3]      input      M5     154.572
-   csr_rdata[27]      output     M5     154.668
-   csr_rdata[22]      output     M5     154.764
-   csr_awaddr[11]     input      M5     154.860
-   csr_rdata[11]      output     M5     154.956
-   csr_rdata[12]      output     M5     155.052
-   csr_rdata[23]      output     M5     155.148
-   csr_araddr[9]      input      M5     155.244
-   csr_bready         input      M5     155.340
-   csr_rdata[16]      output     M5     155.436
-   csr_araddr[4]      input      M5     155.532
-   csr_rdata[17]      output     M5     155.628
-   csr_awaddr[4]      input      M5     155.724
-   csr_rdata[10]      output     M5     155.820
-   csr_rdata[5]       output     M5     155.916
-   csr_araddr[5]      input      M5     156.012
-   csr_rdata[28]      output     M5     156.108
-   csr_rdata[18]      output     M5     156.204
-   csr_araddr[6]      input      M5     156.300
-   csr_rdata[20]      output     M5     156.396
-   csr_arready        output     M5     156.492
-   csr_rdata[15]      output     M5     156.588
-   csr_rdata[7]       output     M5     156.684
-   csr_rdata[25]      output     M5     156.780
-   csr_rdata[13]      output     M5     156.876
-   csr_araddr[10]     input      M5     156.972
-   csr_arvalid        input      M5     157.068
-   csr_bvalid         output     M5     157.164
-   csr_rready         input      M5     157.260
-   csr_rdata[4]       output     M5     157.356
-   csr_rdata[19]      output     M5     157.452
-   csr_araddr[8]      input      M5     157.548
-   csr_bresp[0:1]     output     M5     157.644 to 158.316  0.672
-   csr_awready        output     M5     157.740
-   csr_araddr[2]      input      M5     157.836
-   csr_araddr[11]     input      M5     157.932
-   csr_rdata[14]      output     M5     158.028
-   csr_awaddr[3]      input      M5     158.124
-   csr_rdata[21]      output     M5     158.220
-   csr_awaddr[8]      input      M5     158.412
-   csr_awvalid        input      M5     158.508
-   csr_rdata[30]      output     M5     158.604
-   csr_araddr[7]      input      M5     158.700
-   csr_awaddr[6]      input      M5     158.796
-   csr_rdata[29]      output     M5     158.892
-   csr_awaddr[2]      input      M5     158.988
-   csr_rdata[26]      output     M5     159.084
+   csr_bready         input      M5     154.956
+   csr_araddr[2]      input      M5     155.052
+   csr_bvalid         output     M5     155.148
+   csr_bresp[1:0]     output     M5     155.244 to 166.956  11.712
+   csr_araddr[5]      input      M5     155.340
+   csr_araddr[6]      input      M5     155.436
+   csr_araddr[7]      input      M5     155.532
+   csr_awaddr[5]      input      M5     155.628
+   csr_rvalid         output     M5     155.724
+   csr_araddr[9]      input      M5     155.820
+   csr_awaddr[9]      input      M5     155.916
+   csr_araddr[8]      input      M5     156.012
+   csr_awaddr[8]      input      M5     156.108
+   csr_araddr[4]      input      M5     156.204
+   csr_awaddr[10]     input      M5     156.300
+   csr_arvalid        input      M5     156.396
+   csr_awvalid        input      M5     156.492
+   csr_awaddr[11]     input      M5     156.588
+   csr_araddr[11]     input      M5     156.684
+   csr_awready        output     M5     156.780
+   csr_arready        output     M5     156.876
+   csr_rready         input      M5     156.972
+   csr_wdata[0]       input      M5     157.068
+   csr_awaddr[2]      input      M5     157.164
+   csr_araddr[10]     input      M5     157.260
+   csr_awaddr[7]      input      M5     157.356
+   csr_awaddr[6]      input      M5     157.452
+   csr_rresp[1:0]     output     M5     157.548 to 166.668  9.120
+   csr_rdata[16]      output     M5     157.644
+   csr_rdata[29]      output     M5     157.740
+   csr_awaddr[3]      input      M5     157.836
+   csr_awaddr[4]      input      M5     157.932
+   csr_wdata[1]       input      M5     158.028
+   csr_wdata[16]      input      M5     158.124
+   csr_rdata[30]      output     M5     158.220
+   csr_rdata[24]      output     M5     158.316
+   csr_wdata[2]       input      M5     158.412
+   csr_wdata[10]      input      M5     158.508
+   csr_araddr[3]      input      M5     158.604
+   csr_phase          output     M5     158.700
+   csr_rdata[28]      output     M5     158.796
+   csr_rdata[0]       output     M5     158.892
+   csr_rdata[17]      output     M5     158.988
+   csr_rdata[15]      output     M5     159.084
    csr_rdata[31]      output     M5     159.180
-   csr_rdata[24]      output     M5     159.276
-   csr_awaddr[7]      input      M5     159.372
-   csr_awaddr[5]      input      M5     159.468
-   csr_awaddr[9]      input      M5     159.564
-   csr_awaddr[10]     input      M5     159.660
-   csr_rresp[1:0]     output     M5     159.756 to 165.804  6.048
-   csr_rvalid         output     M5     159.852
-   csr_wdata[0]       input      M5     159.948
-   csr_wdata[10]      input      M5     160.044
-   csr_wdata[16]      input      M5     160.140
-   csr_wdata[1]       input      M5     160.236
-   csr_wdata[2]       input      M5     160.332
-   csr_wdata[3]       input      M5     160.428
-   csr_wdata[4]       input      M5     160.524
-   csr_wdata[5]       input      M5     160.620
-   csr_wdata[6]       input      M5     160.716
-   csr_wdata[8]       input      M5     160.812
-   csr_wdata[9]       input      M5     160.908
-   csr_wready         output     M5     161.004
-   csr_wstrb[0]       input      M5     161.100
-   csr_wstrb[1]       input      M5     161.196
-   csr_wstrb[2]       input      M5     161.292
-   csr_wvalid         input      M5     161.388
-   mac_abort_ack      output     M5     161.484
-   mac_abort_req      input      M5     161.580
-   mac_phase          output     M5     161.676
-   mac_qual_aborted   output     M5     161.772
-   mac_qual_sum[0]    output     M5     161.868
-   mac_qual_sum[10]   output     M5     161.964
-   mac_qual_sum[11]   output     M5     162.060
-   mac_qual_sum[12]   output     M5     162.156
-   mac_qual_sum[13]   output     M5     162.252
-   mac_qual_sum[14]   output     M5     162.348
-   mac_qual_sum[15]   output     M5     162.444
-   mac_qual_sum[16]   output     M5     162.540
-   mac_qual_sum[17]   output     M5     162.636
-   mac_qual_sum[18]   output     M5     162.732
-   mac_qual_sum[19]   output     M5     162.828
-   mac_qual_sum[1]    output     M5     162.924
-   mac_qual_sum[20]   output     M5     163.020
-   mac_qual_sum[21]   output     M5     163.116
-   mac_qual_sum[22]   output     M5     163.212
-   mac_qual_sum[23]   output     M5     163.308
-   mac_qual_sum[24]   output     M5     163.404
-   mac_qual_sum[25]   output     M5     163.500
-   mac_qual_sum[26]   output     M5     163.596
-   mac_qual_sum[27]   output     M5     163.692
-   mac_qual_sum[28]   output     M5     163.788
-   mac_qual_sum[29]   output     M5     163.884
-   mac_qual_sum[2]    output     M5     163.980
-   mac_qual_sum[30]   output     M5     164.076
-   mac_qual_sum[31]   output     M5     164.172
-   mac_qual_sum[3]    output     M5     164.268
-   mac_qual_sum[4]    output     M5     164.364
-   mac_qual_sum[5]    output     M5     164.460
-   mac_qual_sum[6]    output     M5     164.556
-   mac_qual_sum[7]    output     M5     164.652
-   mac_qual_sum[8]    output     M5     164.748
-   mac_qual_sum[9]    output     M5     164.844
-   mac_qual_tag[0:7]  output     M5     164.940 to 165.612  0.096
-   mac_qual_valid     output     M5     165.708
-   csr_wstrb[3]       input      M5     234.060
-   csr_wdata[7]       input      M5     234.156
-   csr_wdata[31]      input      M5     234.252
-   csr_wdata[30]      input      M5     234.348
-   csr_wdata[29]      input      M5     234.444
-   csr_wdata[28]      input      M5     234.540
-   csr_wdata[27]      input      M5     234.636
-   csr_wdata[26]      input      M5     234.732
-   csr_wdata[25]      input      M5     234.828
-   csr_wdata[24]      input      M5     234.924
-   csr_wdata[23]      input      M5     235.020
-   csr_wdata[22]      input      M5     235.116
-   csr_wdata[21]      input      M5     235.212
-   csr_wdata[20]      input      M5     235.308
-   csr_wdata[19]      input      M5     235.404
-   csr_wdata[18]      input      M5     235.500
-   csr_wdata[17]      input      M5     235.596
-   csr_wdata[15]      input      M5     235.692
-   csr_wdata[14]      input      M5     235.788
-   csr_wdata[13]      input      M5     235.884
-   csr_wdata[12]      input      M5     235.980
-   csr_wdata[11]      input      M5     236.076
-   csr_awaddr[1]      input      M5     236.172
-   csr_awaddr[0]      input      M5     236.268
-   csr_araddr[1]      input      M5     236.364
-   csr_araddr[0]      input      M5     236.460
+   csr_rdata[23]      output     M5     159.276
+   csr_rdata[25]      output     M5     159.372
+   csr_rdata[22]      output     M5     159.468
+   csr_rdata[1]       output     M5     159.564
+   csr_rdata[5]       output     M5     159.660
+   csr_rdata[19]      output     M5     159.756
+   csr_rdata[12]      output     M5     159.852
+   csr_rdata[27]      output     M5     159.948
+   csr_rdata[26]      output     M5     160.044
+   csr_rdata[10]      output     M5     160.140
+   csr_rdata[2]       output     M5     160.236
+   csr_rdata[21]      output     M5     160.332
+   csr_rdata[9]       output     M5     160.428
+   csr_rdata[13]      output     M5     160.524
+   csr_rdata[4]       output     M5     160.620
+   csr_rdata[18]      output     M5     160.716
+   csr_rdata[14]      output     M5     160.812
+   csr_rdata[20]      output     M5     160.908
+   csr_rdata[7]       output     M5     161.004
+   csr_rdata[8]       output     M5     161.100
+   csr_rdata[3]       output     M5     161.196
+   csr_rdata[6]       output     M5     161.292
+   csr_rdata[11]      output     M5     161.388
+   csr_wdata[4]       input      M5     161.484
+   csr_wdata[5]       input      M5     161.580
+   csr_wdata[6]       input      M5     161.676
+   csr_wdata[8]       input      M5     161.772
+   csr_wdata[9]       input      M5     161.868
+   csr_wready         output     M5     161.964
+   csr_wstrb[0]       input      M5     162.060
+   csr_wstrb[1]       input      M5     162.156
+   csr_wstrb[2]       input      M5     162.252
+   csr_wvalid         input      M5     162.348
+   mac_abort_ack      output     M5     162.444
+   mac_abort_req      input      M5     162.540
+   mac_phase          output     M5     162.636
+   mac_qual_aborted   output     M5     162.732
+   mac_qual_sum[0]    output     M5     162.828
+   mac_qual_sum[10]   output     M5     162.924
+   mac_qual_sum[11]   output     M5     163.020
+   mac_qual_sum[12]   output     M5     163.116
+   mac_qual_sum[13]   output     M5     163.212
+   mac_qual_sum[14]   output     M5     163.308
+   mac_qual_sum[15]   output     M5     163.404
+   mac_qual_sum[16]   output     M5     163.500
+   mac_qual_sum[17]   output     M5     163.596
+   mac_qual_sum[18]   output     M5     163.692
+   mac_qual_sum[19]   output     M5     163.788
+   mac_qual_sum[1]    output     M5     163.884
+   mac_qual_sum[20]   output     M5     163.980
+   mac_qual_sum[21]   output     M5     164.076
+   mac_qual_sum[22]   output     M5     164.172
+   mac_qual_sum[23]   output     M5     164.268
+   mac_qual_sum[24]   output     M5     164.364
+   mac_qual_sum[25]   output     M5     164.460
+   mac_qual_sum[26]   output     M5     164.556
+   mac_qual_sum[27]   output     M5     164.652
+   mac_qual_sum[28]   output     M5     164.748
+   mac_qual_sum[29]   output     M5     164.844
+   mac_qual_sum[2]    output     M5     164.940
+   mac_qual_sum[30]   output     M5     165.036
+   mac_qual_sum[31]   output     M5     165.132
+   mac_qual_sum[3]    output     M5     165.228
+   mac_qual_sum[4]    output     M5     165.324
+   mac_qual_sum[5]    output     M5     165.420
+   mac_qual_sum[6]    output     M5     165.516
+   mac_qual_sum[7]    output     M5     165.612
+   mac_qual_sum[8]    output     M5     165.708
+   mac_qual_sum[9]    output     M5     165.804
+   mac_qual_tag[0:7]  output     M5     165.900 to 166.572  0.096
+   csr_wdata[3]       input      M5     166.764
+   mac_qual_valid     output     M5     166.860
+   csr_wstrb[3]       input      M5     235.788
+   csr_wdata[7]       input      M5     235.884
+   csr_wdata[31]      input      M5     235.980
+   csr_wdata[30]      input      M5     236.076
+   csr_wdata[29]      input      M5     236.172
+   csr_wdata[28]      input      M5     236.268
+   csr_wdata[27]      input      M5     236.364
+   csr_wdata[26]      input      M5     236.460
+   csr_wdata[25]      input      M5     236.556
+   csr_wdata[24]      input      M5     236.652
+   csr_wdata[23]      input      M5     236.748
+   csr_wdata[22]      input      M5     236.844
+   csr_wdata[21]      input      M5     236.940
+   csr_wdata[20]      input      M5     237.036
+   csr_wdata[19]      input      M5     237.132
+   csr_wdata[18]      input      M5     237.228
+   csr_wdata[17]      input      M5     237.324
+   csr_wdata[15]      input      M5     237.420
+   csr_wdata[14]      input      M5     237.516
+   csr_wdata[13]      input      M5     237.612
+   csr_wdata[12]      input      M5     237.708
+   csr_wdata[11]      input      M5     237.804
+   csr_awaddr[1]      input      M5     237.900
+   csr_awaddr[0]      input      M5     237.996
+   csr_araddr[1]      input      M5     238.092
+   csr_araddr[0]      input      M5     238.188
    =================  =========  =====  ==================  ==========
 
 .. table:: South side, x of each pin centre
@@ -786,45 +789,45 @@ position. The power pins are the straps of the section Power.
    ============  =========  =====  =============  ==========
    Pin           Direction  Layer  Position (um)  Pitch (um)
    ============  =========  =====  =============  ==========
-   scan_out[6]   output     M5     140.076
-   scan_out[1]   output     M5     140.172
-   scan_out[8]   output     M5     140.268
-   scan_out[12]  output     M5     140.364
-   scan_out[4]   output     M5     140.460
-   scan_out[5]   output     M5     140.556
-   scan_out[9]   output     M5     140.652
-   scan_out[10]  output     M5     140.748
-   scan_out[14]  output     M5     140.844
-   scan_out[15]  output     M5     140.940
-   scan_out[7]   output     M5     141.036
-   scan_out[2]   output     M5     141.132
-   scan_out[13]  output     M5     141.228
-   scan_out[11]  output     M5     141.324
-   scan_out[3]   output     M5     141.420
-   scan_out[0]   output     M5     141.516
-   scan_in[1]    input      M5     141.612
-   scan_in[9]    input      M5     141.708
-   scan_in[3]    input      M5     141.804
-   scan_in[6]    input      M5     141.900
-   scan_in[13]   input      M5     141.996
-   scan_in[2]    input      M5     142.092
-   scan_in[11]   input      M5     142.188
-   scan_in[12]   input      M5     142.284
-   scan_in[10]   input      M5     142.380
-   scan_in[5]    input      M5     142.476
-   scan_in[4]    input      M5     142.572
-   scan_in[7]    input      M5     142.668
-   scan_in[14]   input      M5     142.764
-   scan_in[8]    input      M5     142.860
-   scan_in[15]   input      M5     142.956
-   scan_in[0]    input      M5     143.052
-   scan_clk      input      M5     156.588
-   rst_core_n    input      M5     156.684
-   rst_qtr_n     input      M5     156.780
-   rst_half_n    input      M5     156.876
-   test_mode     input      M5     156.972
-   clk_core      input      M5     157.068
-   scan_en       input      M5     157.164
+   scan_out[6]   output     M5     141.036
+   scan_out[15]  output     M5     141.132
+   scan_out[8]   output     M5     141.228
+   scan_out[1]   output     M5     141.324
+   scan_out[13]  output     M5     141.420
+   scan_out[4]   output     M5     141.516
+   scan_out[7]   output     M5     141.612
+   scan_out[3]   output     M5     141.708
+   scan_out[11]  output     M5     141.804
+   scan_out[10]  output     M5     141.900
+   scan_out[12]  output     M5     141.996
+   scan_out[5]   output     M5     142.092
+   scan_out[9]   output     M5     142.188
+   scan_out[14]  output     M5     142.284
+   scan_out[2]   output     M5     142.380
+   scan_out[0]   output     M5     142.476
+   scan_in[0]    input      M5     142.572
+   scan_in[10]   input      M5     142.668
+   scan_in[11]   input      M5     142.764
+   scan_in[12]   input      M5     142.860
+   scan_in[13]   input      M5     142.956
+   scan_in[14]   input      M5     143.052
+   scan_in[15]   input      M5     143.148
+   scan_in[1]    input      M5     143.244
+   scan_in[2]    input      M5     143.340
+   scan_in[3]    input      M5     143.436
+   scan_in[4]    input      M5     143.532
+   scan_in[5]    input      M5     143.628
+   scan_in[6]    input      M5     143.724
+   scan_in[7]    input      M5     143.820
+   scan_in[8]    input      M5     143.916
+   scan_in[9]    input      M5     144.012
+   rst_qtr_n     input      M5     157.740
+   rst_half_n    input      M5     157.836
+   rst_core_n    input      M5     157.932
+   scan_en       input      M5     158.028
+   clk_core      input      M5     164.652
+   scan_clk      input      M5     164.748
+   test_mode     input      M5     164.844
    ============  =========  =====  =============  ==========
 
 .. table:: East side, y of each pin centre
@@ -832,106 +835,106 @@ position. The power pins are the straps of the section Power.
    =============  =========  =====  =============  ==========
    Pin            Direction  Layer  Position (um)  Pitch (um)
    =============  =========  =====  =============  ==========
-   llr_phase      output     M4     98.796
-   llr_tlast      output     M4     101.964
-   llr_tuser      output     M4     102.060
-   llr_tvalid     output     M4     102.540
-   llr_tdata[0]   output     M4     111.180
-   llr_tdata[76]  output     M4     111.276
-   llr_tdata[20]  output     M4     111.372
-   llr_tdata[7]   output     M4     111.468
-   llr_tdata[79]  output     M4     111.564
-   llr_tdata[12]  output     M4     111.660
-   llr_tdata[46]  output     M4     111.756
-   llr_tdata[31]  output     M4     111.852
-   llr_tdata[29]  output     M4     111.948
-   llr_tdata[37]  output     M4     112.044
-   llr_tdata[14]  output     M4     112.140
-   llr_tdata[23]  output     M4     112.236
-   llr_tdata[24]  output     M4     112.332
-   llr_tdata[22]  output     M4     112.428
-   llr_tdata[26]  output     M4     112.524
-   llr_tdata[30]  output     M4     112.620
-   llr_tdata[89]  output     M4     112.716
-   llr_tdata[94]  output     M4     112.812
-   llr_tdata[32]  output     M4     112.908
-   llr_tdata[59]  output     M4     113.004
-   llr_tdata[33]  output     M4     113.100
-   llr_tdata[52]  output     M4     113.196
-   llr_tdata[53]  output     M4     113.292
-   llr_tdata[54]  output     M4     113.388
-   llr_tdata[88]  output     M4     113.484
-   llr_tdata[93]  output     M4     113.580
-   llr_tdata[66]  output     M4     113.676
-   llr_tdata[95]  output     M4     113.772
-   llr_tdata[40]  output     M4     113.868
-   llr_tdata[55]  output     M4     113.964
-   llr_tdata[39]  output     M4     114.060
-   llr_tdata[62]  output     M4     114.156
-   llr_tdata[92]  output     M4     114.252
-   llr_tdata[57]  output     M4     114.348
-   llr_tdata[85]  output     M4     114.444
-   llr_tdata[58]  output     M4     114.540
-   llr_tdata[56]  output     M4     114.636
-   llr_tdata[91]  output     M4     114.732
-   llr_tdata[90]  output     M4     114.828
-   llr_tdata[87]  output     M4     114.924
-   llr_tdata[38]  output     M4     115.020
-   llr_tdata[86]  output     M4     115.116
-   llr_tdata[50]  output     M4     115.212
-   llr_tdata[72]  output     M4     115.308
-   llr_tdata[51]  output     M4     115.404
-   llr_tdata[19]  output     M4     115.500
-   llr_tdata[36]  output     M4     115.596
-   llr_tdata[77]  output     M4     115.692
-   llr_tdata[48]  output     M4     115.788
-   llr_tdata[65]  output     M4     115.884
-   llr_tdata[8]   output     M4     115.980
-   llr_tdata[73]  output     M4     116.076
-   llr_tdata[43]  output     M4     116.172
-   llr_tdata[34]  output     M4     116.268
-   llr_tdata[9]   output     M4     116.364
-   llr_tdata[81]  output     M4     116.460
-   llr_tdata[67]  output     M4     116.556
-   llr_tdata[41]  output     M4     116.652
-   llr_tdata[21]  output     M4     116.748
-   llr_tdata[1]   output     M4     116.844
-   llr_tdata[49]  output     M4     116.940
-   llr_tdata[44]  output     M4     117.036
-   llr_tdata[47]  output     M4     117.132
-   llr_tdata[42]  output     M4     117.228
-   llr_tdata[17]  output     M4     117.324
-   llr_tdata[60]  output     M4     117.420
-   llr_tdata[70]  output     M4     117.516
-   llr_tdata[75]  output     M4     117.612
-   llr_tdata[83]  output     M4     117.708
-   llr_tdata[78]  output     M4     117.804
-   llr_tdata[84]  output     M4     117.900
+   llr_phase      output     M4     99.084
+   llr_tlast      output     M4     102.156
+   llr_tuser      output     M4     102.252
+   llr_tvalid     output     M4     102.444
+   llr_tdata[11]  output     M4     112.524
+   llr_tdata[37]  output     M4     112.620
+   llr_tdata[21]  output     M4     112.716
+   llr_tdata[55]  output     M4     112.812
+   llr_tdata[28]  output     M4     112.908
+   llr_tdata[43]  output     M4     113.004
+   llr_tdata[38]  output     M4     113.100
+   llr_tdata[23]  output     M4     113.196
+   llr_tdata[22]  output     M4     113.292
+   llr_tdata[24]  output     M4     113.388
+   llr_tdata[26]  output     M4     113.484
+   llr_tdata[41]  output     M4     113.580
+   llr_tdata[25]  output     M4     113.676
+   llr_tdata[27]  output     M4     113.772
+   llr_tdata[52]  output     M4     113.868
+   llr_tdata[29]  output     M4     113.964
+   llr_tdata[58]  output     M4     114.060
+   llr_tdata[32]  output     M4     114.156
+   llr_tdata[40]  output     M4     114.252
+   llr_tdata[88]  output     M4     114.348
+   llr_tdata[86]  output     M4     114.444
+   llr_tdata[91]  output     M4     114.540
+   llr_tdata[36]  output     M4     114.636
+   llr_tdata[89]  output     M4     114.732
+   llr_tdata[67]  output     M4     114.828
+   llr_tdata[59]  output     M4     114.924
+   llr_tdata[31]  output     M4     115.020
+   llr_tdata[39]  output     M4     115.116
+   llr_tdata[30]  output     M4     115.212
+   llr_tdata[94]  output     M4     115.308
+   llr_tdata[53]  output     M4     115.404
+   llr_tdata[9]   output     M4     115.500
+   llr_tdata[63]  output     M4     115.596
+   llr_tdata[75]  output     M4     115.692
+   llr_tdata[33]  output     M4     115.788
+   llr_tdata[83]  output     M4     115.884
+   llr_tdata[62]  output     M4     115.980
+   llr_tdata[15]  output     M4     116.076
+   llr_tdata[61]  output     M4     116.172
+   llr_tdata[20]  output     M4     116.268
+   llr_tdata[78]  output     M4     116.364
+   llr_tdata[42]  output     M4     116.460
+   llr_tdata[18]  output     M4     116.556
+   llr_tdata[56]  output     M4     116.652
+   llr_tdata[49]  output     M4     116.748
+   llr_tdata[95]  output     M4     116.844
+   llr_tdata[54]  output     M4     116.940
+   llr_tdata[35]  output     M4     117.036
+   llr_tdata[44]  output     M4     117.132
+   llr_tdata[68]  output     M4     117.228
+   llr_tdata[65]  output     M4     117.324
+   llr_tdata[64]  output     M4     117.420
+   llr_tdata[12]  output     M4     117.516
+   llr_tdata[48]  output     M4     117.612
+   llr_tdata[46]  output     M4     117.708
+   llr_tdata[34]  output     M4     117.804
+   llr_tdata[90]  output     M4     117.900
    llr_tdata[3]   output     M4     117.996
-   llr_tdata[82]  output     M4     118.092
-   llr_tdata[61]  output     M4     118.188
-   llr_tdata[63]  output     M4     118.284
-   llr_tdata[35]  output     M4     118.380
-   llr_tdata[5]   output     M4     118.476
-   llr_tdata[2]   output     M4     118.572
-   llr_tdata[45]  output     M4     118.668
-   llr_tdata[15]  output     M4     118.764
-   llr_tdata[18]  output     M4     118.860
-   llr_tdata[13]  output     M4     118.956
-   llr_tdata[68]  output     M4     119.052
-   llr_tdata[71]  output     M4     119.148
-   llr_tdata[4]   output     M4     119.244
-   llr_tdata[6]   output     M4     119.340
-   llr_tdata[64]  output     M4     119.436
-   llr_tdata[16]  output     M4     119.532
-   llr_tdata[69]  output     M4     119.628
-   llr_tdata[11]  output     M4     119.724
-   llr_tdata[80]  output     M4     119.820
-   llr_tdata[74]  output     M4     119.916
-   llr_tdata[10]  output     M4     120.012
-   llr_tdata[25]  output     M4     120.300
-   llr_tdata[28]  output     M4     121.260
-   llr_tdata[27]  output     M4     121.452
+   llr_tdata[6]   output     M4     118.092
+   llr_tdata[93]  output     M4     118.188
+   llr_tdata[14]  output     M4     118.284
+   llr_tdata[51]  output     M4     118.380
+   llr_tdata[74]  output     M4     118.476
+   llr_tdata[82]  output     M4     118.572
+   llr_tdata[17]  output     M4     118.668
+   llr_tdata[50]  output     M4     118.764
+   llr_tdata[47]  output     M4     118.860
+   llr_tdata[70]  output     M4     118.956
+   llr_tdata[77]  output     M4     119.052
+   llr_tdata[85]  output     M4     119.148
+   llr_tdata[76]  output     M4     119.244
+   llr_tdata[73]  output     M4     119.340
+   llr_tdata[80]  output     M4     119.436
+   llr_tdata[5]   output     M4     119.532
+   llr_tdata[2]   output     M4     119.628
+   llr_tdata[81]  output     M4     119.724
+   llr_tdata[16]  output     M4     119.820
+   llr_tdata[7]   output     M4     119.916
+   llr_tdata[79]  output     M4     120.012
+   llr_tdata[72]  output     M4     120.108
+   llr_tdata[13]  output     M4     120.204
+   llr_tdata[1]   output     M4     120.300
+   llr_tdata[87]  output     M4     120.396
+   llr_tdata[8]   output     M4     120.492
+   llr_tdata[19]  output     M4     120.588
+   llr_tdata[92]  output     M4     120.684
+   llr_tdata[84]  output     M4     120.780
+   llr_tdata[66]  output     M4     120.876
+   llr_tdata[71]  output     M4     120.972
+   llr_tdata[69]  output     M4     121.068
+   llr_tdata[45]  output     M4     121.164
+   llr_tdata[60]  output     M4     121.260
+   llr_tdata[57]  output     M4     121.356
+   llr_tdata[4]   output     M4     121.452
+   llr_tdata[10]  output     M4     121.548
+   llr_tdata[0]   output     M4     121.644
    =============  =========  =====  =============  ==========
 
 .. table:: West side, y of each pin centre
@@ -939,49 +942,49 @@ position. The power pins are the straps of the section Power.
    =============  =========  =====  =============  ==========
    Pin            Direction  Layer  Position (um)  Pitch (um)
    =============  =========  =====  =============  ==========
-   smp_tdata[32]  input      M4     96.300
-   smp_tdata[35]  input      M4     96.972
-   smp_tdata[39]  input      M4     97.260
-   smp_tdata[33]  input      M4     97.356
-   smp_tdata[36]  input      M4     97.932
-   smp_tdata[37]  input      M4     98.028
-   smp_tdata[34]  input      M4     98.316
-   smp_tdata[38]  input      M4     98.508
-   smp_tdata[24]  input      M4     100.140
-   smp_tdata[25]  input      M4     100.428
-   smp_tdata[26]  input      M4     101.772
-   smp_tdata[13]  input      M4     104.556
-   smp_tdata[12]  input      M4     104.940
-   smp_tdata[5]   input      M4     105.228
-   smp_tdata[7]   input      M4     105.516
-   smp_tdata[14]  input      M4     106.380
-   smp_tdata[11]  input      M4     107.724
-   smp_tdata[9]   input      M4     107.820
-   smp_tdata[15]  input      M4     107.916
-   smp_tdata[10]  input      M4     108.588
-   smp_tdata[27]  input      M4     108.684
-   smp_tdata[3]   input      M4     109.644
-   smp_tdata[23]  input      M4     109.740
-   smp_tdata[16]  input      M4     110.316
-   smp_tdata[8]   input      M4     110.508
-   smp_tdata[6]   input      M4     110.700
-   smp_tdata[2]   input      M4     110.796
-   smp_tdata[4]   input      M4     110.892
-   smp_tdata[22]  input      M4     110.988
-   smp_tdata[21]  input      M4     111.756
-   smp_tdata[20]  input      M4     111.852
-   smp_tdata[18]  input      M4     111.948
-   smp_tdata[17]  input      M4     112.140
-   smp_tdata[28]  input      M4     112.236
-   smp_tdata[29]  input      M4     112.620
-   smp_tdata[19]  input      M4     112.716
-   smp_tdata[30]  input      M4     113.100
-   smp_tdata[31]  input      M4     113.196
-   smp_tdata[1]   input      M4     117.228
-   smp_tuser      input      M4     117.804
-   smp_tdata[0]   input      M4     118.572
-   smp_phase      output     M4     119.724
-   smp_tvalid     input      M4     120.012
+   smp_tdata[24]  input      M4     102.444
+   smp_tdata[26]  input      M4     103.788
+   smp_tdata[25]  input      M4     105.036
+   smp_tdata[9]   input      M4     105.132
+   smp_tdata[12]  input      M4     105.228
+   smp_tdata[6]   input      M4     105.324
+   smp_tdata[14]  input      M4     105.900
+   smp_tdata[11]  input      M4     108.204
+   smp_tdata[0]   input      M4     108.492
+   smp_tdata[7]   input      M4     108.588
+   smp_tdata[10]  input      M4     108.684
+   smp_tdata[27]  input      M4     108.780
+   smp_tdata[8]   input      M4     108.972
+   smp_tdata[5]   input      M4     109.356
+   smp_tdata[1]   input      M4     109.836
+   smp_tdata[23]  input      M4     110.028
+   smp_tdata[15]  input      M4     110.892
+   smp_tdata[13]  input      M4     111.468
+   smp_tdata[4]   input      M4     112.620
+   smp_tdata[3]   input      M4     113.388
+   smp_tdata[2]   input      M4     113.676
+   smp_tdata[28]  input      M4     113.772
+   smp_tdata[29]  input      M4     115.212
+   smp_tdata[30]  input      M4     115.788
+   smp_tdata[31]  input      M4     115.884
+   smp_phase      output     M4     117.228
+   smp_tdata[22]  input      M4     117.708
+   smp_tdata[21]  input      M4     118.188
+   smp_tuser      input      M4     118.380
+   smp_tvalid     input      M4     118.764
+   smp_tdata[16]  input      M4     118.860
+   smp_tdata[17]  input      M4     119.436
+   smp_tdata[20]  input      M4     120.204
+   smp_tdata[19]  input      M4     120.684
+   smp_tdata[32]  input      M4     120.876
+   smp_tdata[18]  input      M4     121.260
+   smp_tdata[34]  input      M4     123.276
+   smp_tdata[33]  input      M4     123.756
+   smp_tdata[35]  input      M4     124.140
+   smp_tdata[36]  input      M4     124.236
+   smp_tdata[39]  input      M4     124.428
+   smp_tdata[38]  input      M4     124.716
+   smp_tdata[37]  input      M4     125.388
    =============  =========  =====  =============  ==========
 
 .. table:: Power pins
@@ -989,8 +992,8 @@ position. The power pins are the straps of the section Power.
    ===  ======  =====  ======  ===========  ==========  ==========  ====================================
    Pin  Use     Layer  Shapes  Direction    Width (um)  Pitch (um)  Extent (um)
    ===  ======  =====  ======  ===========  ==========  ==========  ====================================
-   VDD  power   M9     27      north-south  1.600       10.800      (7.260, 2.151) to (289.660, 146.889)
-   VSS  ground  M9     27      north-south  1.600       10.800      (4.060, 2.151) to (286.460, 146.889)
+   VDD  power   M9     27      north-south  1.600       10.800      (7.260, 2.151) to (289.660, 147.969)
+   VSS  ground  M9     27      north-south  1.600       10.800      (4.060, 2.151) to (286.460, 147.969)
    ===  ======  =====  ======  ===========  ==========  ==========  ====================================
 
 .. table:: Obstructions

@@ -210,6 +210,17 @@ are not measured before the clock tree and routing.
      - 0
      - 0 markers after routing and every round; drc 0 violations
      - 19,625 and 19,792 cells, 3,792 macros (both SIGNOFF PASS; final databases equal R21's)
+   * - R23
+     - RTL with SATURATED and the LLR buffer's repair, 143,937 cells after synthesis
+     - new run from synthesis to GDS and views (ECO stage twice: the first stopped with
+       169 markers in its FF func round, the second with ECO 1's round rules), make
+       signoff with --record
+     - +5.0 (sign-off, SS)
+     - 0
+     - +9.3 ps at FF in both modes; 3,923 hold buffers and 188 in the ECO
+     - 0
+     - 0 markers after routing and every round of the second ECO stage; drc 0 violations
+     - 19,743 cells and 3,792 macros (SIGNOFF PASS)
 
 R01 (model accuracy) and R05 (mutant survivors) are not flow runs. R07's and R08's tree figures
 are in their records; R08a and R08b are clock-tree variants that R08c replaced.
