@@ -181,4 +181,10 @@ as many as each four-state run of R22 gave (404 for its two designs).
 The CI dry run on a clean clone of 2e8f82d with an empty HOME passed in 1,274 s beside
 the sign-off (floorplan check 64 of 64, the moved macro failing as it must).
 
-No release run (``signoff run --release``) of R23 had finished when this record was written.
+``signoff run signoff/rugao_demod.toml --release -j 12`` on a clean clone of 9110c4b (the
+record committed), with R23's build and the lock beside it, took 2,772 s and ended::
+
+  SIGNOFF PASS rugao_demod: 31 passed; not applicable: frozen, antenna, levels
+
+Its record check compared 20 figures with runs/signoff.csv and passed. 9110c4b is tagged
+v1.2.

@@ -214,7 +214,7 @@ are not measured before the clock tree and routing.
      - RTL with SATURATED and the LLR buffer's repair, 143,937 cells after synthesis
      - new run from synthesis to GDS and views (ECO stage twice: the first stopped with
        169 markers in its FF func round, the second with ECO 1's round rules), make
-       signoff with --record
+       signoff with --record, release run on 9110c4b (31 passed)
      - +5.0 (sign-off, SS)
      - 0
      - +9.3 ps at FF in both modes; 3,923 hold buffers and 188 in the ECO

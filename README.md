@@ -17,7 +17,7 @@ that beat in every run that resets clk_half. One `make signoff NUM_CORES=12 SIGN
 ended "SIGNOFF PASS rugao_demod: 30 passed; not applicable: frozen, antenna, levels,
 record", with `make reports checks` passing beside it, and renewed runs/signoff.csv:
 setup +5.0 ps at SS, hold +9.3 ps at FF, 130.1 mW, static drop 1.01% and 0.74%
-([runs/r23_new_run.rst](runs/r23_new_run.rst)). No `signoff run --release` of R23 has finished, so R23 carries no release tag. Nothing stands in
+([runs/r23_new_run.rst](runs/r23_new_run.rst)). Release 1.2 is R23 on commit 9110c4b, tagged v1.2: `signoff run signoff/rugao_demod.toml --release` on a clean clone of 9110c4b with R23's build ended "SIGNOFF PASS rugao_demod: 31 passed; not applicable: frozen, antenna, levels" (2,772 s, 12 jobs). Nothing stands in
 signoff/pending.
 
 Earlier releases, each with its own record: release 1.0 is R18 (commit 08a0dc9, tag v1.0,
@@ -71,7 +71,7 @@ release 1.0; both lack the closing beat after a clk_half reset.
 | Global route overflow, router markers, DRC | 0 | 0 congested gcells; 0 router markers after routing and after each routed ECO round of the second ECO stage; drc 3 of 3 passed, 0 violations (90,089 markers of the stock rule classes) | 0 markers; drc 0 violations | 0; drc 0 violations | met |
 | Four-state runs | no control output unknown after reset | RTL and R23's final netlist: 19 control outputs known from the end of reset, 502 cycles each (`make check-xprop-rtl`, `make check-xprop`) | 19 known | 19 known | met |
 | Static IR drop | 2.5% per rail at the workload's power | 1.01% VDD (at u_fft stage 2's regfile), 0.74% VSS at 130.1 mW (sign-off ir) | 0.98% and 0.74% at 130.6 mW | 0.98% and 0.74% at 129.8 mW | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record run inside `make signoff`; no release run finished | SIGNOFF PASS, 31 checks, release run on 4d12c99 | SIGNOFF PASS, 31 checks, release run on 08a0dc9 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release run on 9110c4b (tag v1.2); 30 in the record run inside `make signoff` | SIGNOFF PASS, 31 checks, release run on 4d12c99 | SIGNOFF PASS, 31 checks, release run on 08a0dc9 | met |
 
 FFT_W is 12. The model's accuracy study gives error-free 64-QAM decisions from FFT_W 12
 up, and not at 11; every width gives more cells than the estimate, so 12 also comes
@@ -187,5 +187,7 @@ Nothing stands in `signoff/pending`. What remains open or is weak:
   the SEQ views without the clock gate's arc condition, and ECO 1's round script is a
   copy of flow/80_eco.tcl that differs only in comments, kept so that the scripts at
   4d12c99 stay as they ran.
+- This checkout came without tags. v1.0 (08a0dc9) and v1.1 (4d12c99) were set again with
+  v1.2 (9110c4b); a clone that lacks them finds each release by its commit.
 - CI stays within 20 minutes only on an idle machine: 661 s and 690 s in dry runs on the
   idle machine, 1,274 s beside R23's sign-off run (see Running it).
