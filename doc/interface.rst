@@ -339,7 +339,9 @@ data. It samples every input in a register first, so it answers a valid two clk_
 cycles after it rises, and a master must hold each valid until its ready, as AXI
 requires. Once csr_awvalid and csr_wvalid have both been high and no write response is
 waiting, csr_awready and csr_wready are high together for one cycle, and the write takes
-effect at that edge. csr_bvalid follows in the next cycle and holds until csr_bready.
+effect at that edge. A write to CLEAR or ERRORS acts on the counters and flags at the
+clk_half edge after the one that accepts it, so a read accepted at that edge still
+returns the old value. csr_bvalid follows in the next cycle and holds until csr_bready.
 Reads work the same way with csr_arready, and csr_rvalid holds until csr_rready. A write
 or read that waits for its previous response is accepted at the second clk_half edge
 after the edge at which that response is taken.
@@ -442,9 +444,11 @@ integrators, and track_enable turns pilot tracking on.
        register.
    * - A read and a write of one register accepted in the same cycle
      - The read returns the value from before the write.
-   * - A clear and a counted event in the same cycle
+   * - A clear and an event that changes the counter at the clk_half edge at which the
+       clear acts
      - The clear wins; the event is not counted.
-   * - A write that clears an ERRORS bit and the error that sets it, in the same cycle
+   * - A write that clears an ERRORS bit and an error that sets it at the clk_half edge at
+       which the clear acts
      - The clear wins.
    * - A header and a CONFIG write
      - A header sampled at the west port at or after the edge at which a CONFIG write takes
