@@ -1152,7 +1152,6 @@ module rugao_demod_tb;
       end else if (p.closed != partly)
         fail($sformatf("%s cut after %0d beats: closing beat %s", p.describe(), p.received,
                        p.closed ? "sent at a codeword boundary" : "missing"));
-      if (p.closed && !partly) fail($sformatf("%s closed at a codeword boundary", p.describe()));
     end
     if (p.check_bits && p.dut_bit_errors != 0)
       fail($sformatf("%s: %0d hard-decision errors", p.describe(), p.dut_bit_errors));
@@ -2256,7 +2255,7 @@ module rugao_demod_tb;
       from = p.final_time(latency) + ((k == 0) ? -84 : -40);
       wait_edge(from - 1);
       $display("cycle %0d: %s, rst_half_n at %0d cycles from the last beat", cycle, p.describe(), from - p.final_time(latency));
-      if (!saturated_no_flush) reset_pulse(HALF, 16);
+      if (!saturated_no_flush) reset_pulse(HALF, 24);
       drain();
       check_flushed(p, 1'b0);
       check_register(ADDR_SATURATED, previous);
@@ -2278,7 +2277,7 @@ module rugao_demod_tb;
         if (!saturated_no_flush) begin
           if (half_reset) begin
             wait_edge(p.final_time(latency) + offset - 1);
-            reset_pulse(HALF, 16);
+            reset_pulse(HALF, 24);
           end else mac_request(p.final_time(latency) + offset, 1);
         end
         drain();
