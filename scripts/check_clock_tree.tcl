@@ -115,6 +115,7 @@ report [expr {$widest_count <= $fanout_limit}] tree \
 # Arrivals are searched only when a slack is asked for.
 sta::worst_slack_cmd max
 set latency {}
+set sink_net {}
 set unclocked {}
 foreach pin $sinks {
   set vertex [lindex [$pin vertices] 0]
@@ -127,6 +128,7 @@ foreach pin $sinks {
     set instance [sta::get_full_name [$pin instance]]
     if {![dict exists $latency $clock $instance] || $time > [dict get $latency $clock $instance]} {
       dict set latency $clock $instance $time
+      dict set sink_net $instance [sta::get_full_name [$pin net]]
     }
     set found 1
   }
@@ -150,6 +152,23 @@ dict for {clock limit} $insertion_limits {
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   puts [format "%s: %d clock pins, insertion %.1f to %.1f ps, mean %.1f ps" $clock [llength $times] $low $high $mean]
   report [expr {$high <= $limit}] $clock/insertion [format "%.1f ps, limit %d ps" $high $limit]
+  # Name the earliest and latest registers and the buffer that drives each
+  set ordered [lsort -real -stride 2 -index 1 [dict get $latency $clock]]
+  set count [expr {[llength $ordered] / 2}]
+  foreach {label first last} [list earliest 0 4 latest [expr {$count - 5}] [expr {$count - 1}]] {
+    foreach {instance time} [lrange $ordered [expr {2 * max($first, 0)}] [expr {2 * $last + 1}]] {
+      set driver "no driver"
+      set net [$block findNet [dict get $sink_net $instance]]
+      if {$net ne "NULL"} {
+        foreach driving [$net getITerms] {
+          if {[$driving isOutputSignal]} {
+            set driver "[[$driving getInst] getName] ([[[$driving getInst] getMaster] getName]) on [$net getName]"
+          }
+        }
+      }
+      puts [format "  %s %s: %.1f ps %s, driven by %s" $clock $label $time $instance $driver]
+    }
+  }
   report [expr {$high - $low <= $skew_limit}] $clock/skew [format "%.1f ps, limit %s ps" [expr {$high - $low}] $skew_limit]
 }
 
