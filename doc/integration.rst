@@ -225,23 +225,26 @@ pessimistic estimate for floorplanning and not the block's drop in use.
      - SS at 0.63 V, OpenSTA's default activity
      - not printed
      - 4.57%, 4.32%
-   * - ``scripts/report_ir_activity.tcl`` on release 1.0's final database (R19)
+   * - ``scripts/report_ir_activity.tcl`` on R23's final database
      - TT, OpenSTA's default activity
-     - 337.2 mW
-     - 6.40%, 6.80%
+     - 322.5 mW
+     - 6.48%, 6.15%
    * - The same
      - TT, every data net at 0.05, 0.4, 1, 2 and 4 transitions per cycle
-     - 70.2, 138.6, 290.6, 484.9 and 873.6 mW
-     - 0.88%, 0.92%, 1.67%, 1.76% and 2.48% on VDD; 0.79% to 1.81% on VSS
+     - 70.4, 139.2, 257.1, 453.6 and 846.8 mW
+     - 0.99%, 1.01%, 1.05%, 1.60% and 3.14% on VDD; 0.79%, 0.81%, 0.83%, 1.32% and
+       2.60% on VSS
 
 OpenSTA's default activity toggles every input in 10% of cycles and propagates it through
-the logic, where the arithmetic raises it well above any register's rate. On R19's
-database its worst point lay in the pilot loop's multiply-accumulate, which in use works
-for a few cycles a symbol. With every data net at one rate, the drop stayed at the SRAMs'
-share (about 0.9%) up to 0.4 transitions per cycle, and the block would reach the 2.5%
-limit only at about 4 transitions per cycle on every net, 874 mW, which glitch-free
-logic cannot switch. A hot spot of concentrated activity can reach it sooner, as the
-default activity shows.
+the logic, where the arithmetic raises it well above any register's rate. On R23's
+database, as on R19's, its worst point lies in the pilot loop's multiply-accumulate, which
+in use works for a few cycles a symbol. With every data net at one rate, the drop stays
+near the SRAMs' share (about 1%, worst at the LLR buffer's memory) up to 1 transition per
+cycle, and the block reaches the 2.5% limit on VDD between 2 and 4 transitions per cycle
+on every net (about 3.2 and 680 mW by linear interpolation), which glitch-free logic
+cannot switch; at 4 the worst point is at the register port's buffers on the north edge.
+A hot spot of concentrated activity can reach the limit sooner, as the default activity
+shows.
 
 Clocks
 ------
@@ -347,9 +350,14 @@ clock's jitter at the pin must fit within those figures.
 The limit on skew across two clocks applies to the pairs of registers that exchange
 data. Over those pairs the skew at SS is 37.6 ps between clk_core and clk_half and 65.1
 ps between clk_core and clk_qtr (``make check-clock-tree``, with the pin's driver). Over
-every register of both clocks, as in the table, clk_qtr's earliest registers and
-clk_core's latest stand 82.7 ps apart. The pairs that the check collects (up to eight
-paths for each endpoint) do not include them.
+every register of both clocks, as in the table, clk_qtr's earliest register and
+clk_core's latest stand 82.7 ps apart. That register is u_pilot/partial[30], alone 18.3
+ps ahead of every other clk_qtr register: the tree builder hung it from
+clknet_2_3_0_clk_qtr, a net one level below the clk_qtr root that otherwise drives 12
+tree buffers, and the timing ECO's TT round later split that net, leaving the register
+on the copy clkbuf_2_3_0_clk_qtr_split. It starts the worst exchanging pair, to
+u_csr_saturated/saturated[23] (65.1 ps). clk_core's latest registers are in the FFT's
+stage-6 rotator.
 
 The figures are taken from the pin itself, without the BUFx4 driver that the block's
 SDC assumes there, which adds about 19 ps. The views stage writes them for each corner (``clock_tree_slow.rpt``,

@@ -140,16 +140,15 @@ Nothing stands in `signoff/pending`. What remains open or is weak:
   read clocks in R18 and in R23). Moving the rule into the tree stage was not done.
 - clk_qtr's registers span 203.9 to 256.4 ps at SS and clk_core's 236.1 to 286.6 ps, so
   over every register of both clocks they stand 82.7 ps apart. Over the pairs that
-  exchange data, as the limit is written, the clock tree check measures 65.1 ps. Which
-  clk_qtr registers are earliest, and whether the TT round's split of a clk_qtr leaf
-  made them so, was not read.
+  exchange data, as the limit is written, the clock tree check measures 65.1 ps. The
+  earliest clk_qtr register, u_pilot/partial[30], is 18.3 ps ahead of the next: the tree
+  builder hung it from a net one level below the clk_qtr root among 12 tree buffers (R23's
+  tree and route databases), and the TT ECO round's split of that net kept it there. It
+  starts the worst exchanging pair. The tree stage does not move such a register to a
+  leaf.
 - The bench's boundary check (no closing beat when rst_half_n cuts at a codeword
   boundary) cannot fail on the fault that R23 repaired, which drops closes; it was seen to
-  fail on a scratch LLR buffer that closes on every clk_half reset. The line in the
-  packet check that fails a closing beat at a codeword boundary can never fire, because
-  the east-port monitor gives a closing beat only to a partly sent codeword. test=saturated
-  still pulses rst_half_n for 16 core cycles, shorter than the shortest verified pulse of
-  24. A block reset after a packet's last beat excuses the packet from the order check
+  fail on a scratch LLR buffer that closes on every clk_half reset. A block reset after a packet's last beat excuses the packet from the order check
   whenever it comes. The bench prints only its first 40 failures.
 - At 64-QAM the bench reaches about 42% saturated LLRs at most (1,691 of 4,032 in its
   packet): one of the three metrics of each 64-QAM point is about 0.154 times the channel
