@@ -221,6 +221,17 @@ are not measured before the clock tree and routing.
      - 0
      - 0 markers after routing and every round of the second ECO stage; drc 0 violations
      - 19,743 cells and 3,792 macros (SIGNOFF PASS)
+   * - R24
+     - as R23 (commit fc52264), fresh clone
+     - one make signoff from an empty build folder: synthesis to GDS, views and
+       sign-off with --record, 11,329 s
+     - +5.0 (sign-off, SS)
+     - 0
+     - +9.3 ps at FF in both modes
+     - 0
+     - 0 markers after routing and every round; drc 3 of 3 passed
+     - 19,743 cells and 3,792 macros (SIGNOFF PASS; final DEF, netlist and views equal
+       R23's)
 
 R01 (model accuracy) and R05 (mutant survivors) are not flow runs. R07's and R08's tree figures
 are in their records; R08a and R08b are clock-tree variants that R08c replaced.

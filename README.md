@@ -17,7 +17,12 @@ that beat in every run that resets clk_half. One `make signoff NUM_CORES=12 SIGN
 ended "SIGNOFF PASS rugao_demod: 30 passed; not applicable: frozen, antenna, levels,
 record", with `make reports checks` passing beside it, and renewed runs/signoff.csv:
 setup +5.0 ps at SS, hold +9.3 ps at FF, 130.1 mW, static drop 1.01% and 0.74%
-([runs/r23_new_run.rst](runs/r23_new_run.rst)). Release 1.2 is R23 on commit 9110c4b, tagged v1.2: `signoff run signoff/rugao_demod.toml --release` on a clean clone of 9110c4b with R23's build ended "SIGNOFF PASS rugao_demod: 31 passed; not applicable: frozen, antenna, levels" (2,772 s, 12 jobs). Nothing stands in
+([runs/r23_new_run.rst](runs/r23_new_run.rst)). Release 1.2 is R23 on commit 9110c4b, tagged v1.2: `signoff run signoff/rugao_demod.toml --release` on a clean clone of 9110c4b with R23's build ended "SIGNOFF PASS rugao_demod: 31 passed; not applicable: frozen, antenna, levels" (2,772 s, 12 jobs). R24 rebuilt it from the
+committed files: one `make signoff` with `--record` on a clean clone of fc52264 with an
+empty build folder ended "SIGNOFF PASS rugao_demod: 30 passed; not applicable: frozen,
+antenna, levels, record" in 11,329 s, with a final DEF, netlist, abstract and timing
+models equal to R23's and runs/signoff.csv and the pictures unchanged
+([runs/r24_clean_rebuild.rst](runs/r24_clean_rebuild.rst)). Nothing stands in
 signoff/pending.
 
 Earlier releases, each with its own record: release 1.0 is R18 (commit 08a0dc9, tag v1.0,
@@ -45,7 +50,9 @@ message.
 Each figure names the run that gave it; the runs are in [runs/runs.rst](runs/runs.rst)
 with a record of each. The first measured column is R23, the current design, from the
 sign-off inside one `make signoff` on commit 2e8f82d's build (`--record`), `make reports`
-and the project's checks (`make checks`) beside it, and the CI dry run on 2e8f82d. The
+and the project's checks (`make checks`) beside it, and the CI dry run on 2e8f82d. R24,
+one `make signoff` from an empty build folder at fc52264, gave the same final database
+and the same sign-off figures and checks. The
 second is R21, release 1.1 (ECO 1 on release 1.0's final database), and the third R18,
 release 1.0; both lack the closing beat after a clk_half reset.
 
@@ -100,9 +107,10 @@ The project needs the installed tools of this machine: OpenROAD-flow-scripts
 | `tests/unit/run_*.sh` | unit benches of the FFT, back end, rate buffer, control units and the SATURATED counter |
 
 `.ci/run` calls `make ci` with an empty HOME: the sign-off checks on 8 threads beside the
-flow on 6. A dry run with an empty HOME on a clean clone of 2e8f82d passed in 1,274 s,
-niced, beside R23's sign-off run; dry runs on the otherwise idle machine took 661 s
-(00c1a82) and 690 s (4d82986), and CI's own runs of the last landings 567 to 824 s. The
+flow on 6. A dry run with an empty HOME on a clean clone of 6e72529 passed in 770 s,
+niced, beside R24's placement, and one on 2e8f82d in 1,274 s beside R23's sign-off run;
+dry runs on the otherwise idle machine took 661 s
+(00c1a82) and 690 s (4d82986), and CI's own runs of the last landings 567 to 922 s. The
 mutants take most of it (708 s in the run beside the sign-off), and synthesis and the grid
 lie on the flow's critical path.
 
@@ -118,14 +126,12 @@ lie on the flow's critical path.
 
 Nothing stands in `signoff/pending`. What remains open or is weak:
 
-- R23 was not one `make signoff` from an empty build folder: placement was stopped once
-  after two minutes to correct comments in stage inputs, and the ECO stage ran twice (the
-  first stopped in its FF func round with 169 router markers, see below). Its stage times
-  add up to about 2 h 10 min from synthesis to the views with one ECO stage (route 28 min,
-  ECO 73 min), and the sign-off with the reports and checks beside it took about 45 min
-  with 12 threads. R22's 4 h 24 min for release 1.0 and ECO 1 together no longer applies.
-  Peak memory is about 26.5 GB, in a routed ECO round, so a second detailed router beside
-  it does not fit.
+- R23 itself was not one `make signoff` from an empty build folder (placement was
+  stopped once to correct comments, and the ECO stage ran twice); R24 was, and gave the
+  same final database. R24 took 2 h 32 min from synthesis to the views and pictures
+  (route 28 min, ECO 71 min) and 37 min for the sign-off with `make reports checks`
+  beside it, 3 h 9 min in all with 12 threads. Peak memory is about 26.7 GB, in a routed
+  ECO round, so a second detailed router beside it does not fit.
 - The ECO stage now routes again only the nets that a round changes, with up to four
   attempts in which nets named by a marker or a pin-access failure lose their wires
   (ECO 1's rules, flow/80_eco.tcl). The first R23 ECO stage, with release 1.0's rule of
@@ -189,4 +195,5 @@ Nothing stands in `signoff/pending`. What remains open or is weak:
 - This checkout came without tags. v1.0 (08a0dc9) and v1.1 (4d12c99) were set again with
   v1.2 (9110c4b); a clone that lacks them finds each release by its commit.
 - CI stays within 20 minutes only on an idle machine: 661 s and 690 s in dry runs on the
-  idle machine, 1,274 s beside R23's sign-off run (see Running it).
+  idle machine, 770 s beside R24's placement, 1,274 s beside R23's sign-off run (see
+  Running it).
