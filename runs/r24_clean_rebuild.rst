@@ -127,5 +127,5 @@ Beside the run
 
   The worst point at the default activity is in u_pilot, at 4 transitions per cycle at
   the register port's buffers on the north edge.
-- CI dry run on a clean clone of 6e72529 with an empty HOME, niced beside placement:
-  passed in 770 s.
+- CI dry runs with an empty HOME: on a clean clone of 6e72529, niced beside placement,
+  passed in 770 s; on e61430a, on the idle machine after the run, in 637 s.

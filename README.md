@@ -109,8 +109,8 @@ The project needs the installed tools of this machine: OpenROAD-flow-scripts
 `.ci/run` calls `make ci` with an empty HOME: the sign-off checks on 8 threads beside the
 flow on 6. A dry run with an empty HOME on a clean clone of 6e72529 passed in 770 s,
 niced, beside R24's placement, and one on 2e8f82d in 1,274 s beside R23's sign-off run;
-dry runs on the otherwise idle machine took 661 s
-(00c1a82) and 690 s (4d82986), and CI's own runs of the last landings 567 to 922 s. The
+dry runs on the otherwise idle machine took 637 s
+(e61430a), 661 s (00c1a82) and 690 s (4d82986), and CI's own runs of the last landings 567 to 922 s. The
 mutants take most of it (708 s in the run beside the sign-off), and synthesis and the grid
 lie on the flow's critical path.
 
@@ -194,6 +194,6 @@ Nothing stands in `signoff/pending`. What remains open or is weak:
   4d12c99 stay as they ran.
 - This checkout came without tags. v1.0 (08a0dc9) and v1.1 (4d12c99) were set again with
   v1.2 (9110c4b); a clone that lacks them finds each release by its commit.
-- CI stays within 20 minutes only on an idle machine: 661 s and 690 s in dry runs on the
-  idle machine, 770 s beside R24's placement, 1,274 s beside R23's sign-off run (see
+- CI stays within 20 minutes only on an idle machine: 637 s, 661 s and 690 s in dry runs
+  on the idle machine, 770 s beside R24's placement, 1,274 s beside R23's sign-off run (see
   Running it).
